@@ -192,6 +192,7 @@ module ulrx_llr_out
 
   beat_t      head;
   logic       head_valid;
+  logic       head_last;
   beat_t      entry [ENTRIES];
   logic [3:0] read_pointer;
   logic [3:0] write_pointer;
@@ -218,6 +219,19 @@ module ulrx_llr_out
         head <= entry[read_pointer];
       end else begin
         head <= formed;
+      end
+    end
+  end
+
+  // tlast is a control output, so its copy of the head is reset and loaded only with a beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_last <= 1'b0;
+    end else if (head_load && (count != 4'd0 || emit)) begin
+      if (count != 4'd0) begin
+        head_last <= entry[read_pointer].last;
+      end else begin
+        head_last <= formed.last;
       end
     end
   end
@@ -266,7 +280,7 @@ module ulrx_llr_out
   assign m_llr_tdata = head.data;
   assign m_llr_tkeep = 8'hFF;
   assign m_llr_tuser = head.user;
-  assign m_llr_tlast = head.last;
+  assign m_llr_tlast = head_last;
 
   // credits return a cycle after the beat leaves
   always_ff @(posedge clk) begin
