@@ -1,15 +1,20 @@
 #!/bin/sh
-# Proves a gate netlist of ulrx equal to the rtl with scan_en held at 0.
 # usage: tools/equivalence.sh FOLDER NETLIST PLATFORM_DIR "RTL FILES" [SYNTHESIS STAGES]
-# The checker refuses symbolic links and inputs in its own folder, so it runs in the real folder with
-# its inputs in in/. Scan outputs leave both designs, because the chains exist only in the layout.
 set -e
 folder=$(realpath -m "$1")
 netlist=$2
 platform=$3
 rtl=$4
 stages=${5:-$(dirname "$netlist")/stages}
+threads=${THREADS:-4}
 lib_dir=$platform/lib/NLDM
+
+# The stages of the synthesis run that made the netlist guide the search. Without them the
+# checker found no relation within 15 minutes even on the synthesized netlist, so stop here.
+if [ ! -d "$stages" ]; then
+  echo "equivalence: no synthesis stages in $stages" >&2
+  exit 5
+fi
 
 libs=""
 for vt in R L SL; do
@@ -21,10 +26,15 @@ for macro in fakeram7_128x64 fakeram_256x128 fakeram_256x64; do
   libs="$libs $lib_dir/$macro.lib"
 done
 
+# reference
 rm -rf "$folder"
 mkdir -p "$folder/in"
-gatesyn ref --top ulrx $(for lib in $libs; do printf -- '--lib %s ' "$lib"; done) \
-  --remove-port scan_out -o "$folder/in/ref.v" $rtl
+gatesyn ref --top ulrx --threads "$threads" $(for lib in $libs; do printf -- '--lib %s ' "$lib"; done) \
+  --remove-port scan_out --findings "$folder/in/ref.findings" -o "$folder/in/ref.v" $rtl
+
+# netlist without scan outputs
+# The chains exist only in the layout, so scan_out leaves both designs. Tap and filler cells have
+# no function and no Liberty view.
 python3 - "$netlist" "$folder/in/net.v" <<'PYTHON'
 import re
 import sys
@@ -34,15 +44,19 @@ text = re.sub(r",\s*scan_out\s*\)", ")", text, count=1)
 text = re.sub(r"^\s*output\s+(\[\d+:\d+\]\s*)?scan_out\s*;\s*$", "", text, flags=re.M)
 text = re.sub(r"^\s*assign\s+scan_out\b[^;]*;\s*$", "", text, flags=re.M)
 text = re.sub(r"\.(\w+)\(scan_out\[\d+\]\)", r".\1()", text)
+text = re.sub(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\s*$", "", text, flags=re.M)
 open(sys.argv[2], "w").write(text)
 PYTHON
-if [ -d "$stages" ]; then
-  cp -r "$stages" "$folder/in/st"
-fi
+cp -r "$stages" "$folder/in/st"
+
+# job
+# The reference holds x wherever the RTL reads past the end of an array (SV-276), where synthesis
+# may pick any value. The job takes those x as don't-care. Taken as free inputs instead, they left
+# the checker without an answer after 30 minutes.
 list=$(for lib in $libs; do printf "'%s', " "$lib"; done | sed 's/, $//')
-sed -e "s|@LIBS@|$list|" tools/eqcheck.yaml.in > "$folder/job.yaml"
-if [ ! -d "$folder/in/st" ]; then
-  sed -i '/^hints:/d' "$folder/job.yaml"
-fi
+sed -e "s|@LIBS@|$list|" -e "s|@THREADS@|$threads|" tools/eqcheck.yaml.in > "$folder/job.yaml"
+
+# The checker refuses a path through a symbolic link and inputs in its own folder, so it runs in
+# the real folder with its inputs in in/.
 cd "$folder"
 eqcheck --config job.yaml
