@@ -170,13 +170,159 @@ foreach group $groups {
 }
 puts [format "cts: %d buffers in front of %d clock gates, mean of all registers %.1f ps" $delayed [llength $groups] $overall]
 
+# memories against the registers
+# A memory's buffer hangs a level above the registers' leaves, and where that net is long the memory is
+# clocked late, which costs hold into it and setup out of it. Such a buffer moves up a level of the tree
+# while the memory lies more than 15 ps after the registers' mean. A level is worth about 50 ps, so a
+# move that leaves the memory more than 20 ps early is taken back.
+set lifted 0
+set previous {}
+set settled {}
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival core_clk slow]
+    set moved 0
+    set memory_index 0
+    dict for {name net_name} $memory_clocks {
+        set buffer [$block findInst clkbuf_memory_$memory_index]
+        incr memory_index
+        if {[dict exists $settled $name]} continue
+        set offset [expr {[clock_pin_latency "$name/clk"] - $mean}]
+        set input [$buffer findITerm A]
+        if {$offset < -20.0 && [dict exists $previous $name]} {
+            set net [dict get $previous $name]
+            $input disconnect
+            $input connect $net
+            dict set settled $name 1
+            incr lifted -1
+            incr moved
+            continue
+        }
+        if {$offset <= 15.0} continue
+        set driver [net_driver [$input getNet]]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        dict set previous $name [$input getNet]
+        set parent [[[$driver getInst] findITerm A] getNet]
+        $input disconnect
+        $input connect $parent
+        incr lifted
+        incr moved
+    }
+    if {!$moved} break
+}
+estimate_parasitics -placement
+set mean [mean_clock_arrival core_clk slow]
+set offsets [lmap name [dict keys $memory_clocks] { expr {[clock_pin_latency "$name/clk"] - $mean} }]
+puts [format "cts: memory buffers lifted %d times, memories %.1f to %.1f ps from the mean" \
+    $lifted [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
+# port registers
+# Port budgets count from the mean arrival of all registers, and the registers on port paths must lie
+# within 5% of the period of it (35.7 ps) at every corner. Late ones move up to the input of their leaf
+# buffer, and early ones, those moves included, get buffers in front of their clock pin.
+proc core_port_registers {} {
+    set block [ord::get_db_block]
+    set forward {}
+    set backward {}
+    foreach bterm [$block getBTerms] {
+        if {![string match {s_iq_*} [$bterm getName]] && ![string match {s_ch_*} [$bterm getName]] \
+            && ![string match {m_llr_*} [$bterm getName]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        if {[$bterm getIoType] eq "INPUT"} { lappend forward $net } else { lappend backward $net }
+    }
+    set found {}
+
+    # cones of the inputs up to the first register
+    set seen {}
+    while {[llength $forward]} {
+        set net [lindex $forward 0]
+        set forward [lrange $forward 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match SDFH* [$master getName]]} {
+                if {[[$iterm getMTerm] getName] eq "D"} { dict set found [$inst getName] $inst }
+                continue
+            }
+            if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend forward [$out getNet] }
+            }
+        }
+    }
+
+    # cones of the outputs back to the last register
+    set seen {}
+    while {[llength $backward]} {
+        set net [lindex $backward 0]
+        set backward [lrange $backward 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[string match SDFH* [$master getName]]} {
+            dict set found [$inst getName] $inst
+            continue
+        }
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend backward [$input getNet] }
+        }
+    }
+    dict values $found
+}
+
+proc port_register_offsets {registers} {
+    set mean [mean_clock_arrival core_clk slow]
+    lmap inst $registers { expr {[clock_pin_latency "[$inst getName]/CLK"] - $mean} }
+}
+
+set port_window 24.0
+set port_registers [core_port_registers]
+estimate_parasitics -placement
+set offsets [port_register_offsets $port_registers]
+set raised 0
+foreach inst $port_registers offset $offsets {
+    if {$offset <= $port_window} continue
+    set pin [$inst findITerm CLK]
+    set driver [net_driver [$pin getNet]]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set parent [[[$driver getInst] findITerm A] getNet]
+    $pin disconnect
+    $pin connect $parent
+    incr raised
+}
+estimate_parasitics -placement
+set offsets [port_register_offsets $port_registers]
+set padded 0
+foreach inst $port_registers offset $offsets {
+    set count [expr {int(round(-$offset / $step))}]
+    if {$offset >= -$port_window || $count < 1} continue
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -load_pins [list "[$inst getName]/CLK"] -buffer_cell BUFx4_ASAP7_75t_L \
+            -buffer_name port_delay -net_name port_delay
+        incr padded
+    }
+}
+estimate_parasitics -placement
+set offsets [port_register_offsets $port_registers]
+puts [format "cts: %d port registers, %d raised a level, %d buffers added, offsets %.1f to %.1f ps" \
+    [llength $port_registers] $raised $padded [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
 # insertion delay
 # The neighbours balance to 380 ps, so a shorter core tree is delayed at its root by buffers until its
-# mean latency at the slow corner lies between 360 and 380 ps.
+# mean latency at the slow corner lies between 360 and 380 ps. The estimate reads about 8 ps longer than
+# extraction, so the loop stops at 370 ps.
 estimate_parasitics -placement
 set latency [mean_clock_arrival core_clk slow]
 set added 0
-while {$latency < 362.0 && $added < 16} {
+while {$latency < 370.0 && $added < 16} {
     insert_buffer -net clk -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clock_delay -net_name clock_delay
     incr added
     estimate_parasitics -placement
