@@ -125,8 +125,14 @@ early: $(RESULTS)/3_place.odb
 equivalence: $(RESULTS)/6_final.odb
 	$(call EQUIVALENCE,$(BUILD)/equivalence,$(RESULTS)/6_final.v,$(BUILD)/synth/stages)
 
-signoff: $(RESULTS)/6_final.odb
-	signoff run signoff/ulrx.toml
+# the whole sign-off from a clean build, then the project's own checks; all run before the verdict
+SIGNOFF_ARGS ?=
+OWN_CHECKS := check-floorplan check-rules check-clock xcheck scan-shift equivalence
+signoff: $(RESULTS)/6_final.gds
+	status=0; \
+	signoff run signoff/ulrx.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

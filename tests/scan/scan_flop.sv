@@ -1,16 +1,12 @@
 `timescale 1ns/1ps
 
-// The kit's scan flop behind a clock-to-QN delay. With zero-delay cells, a flop
-// behind a clock gate sees its clock a delta later than its neighbour, takes the
-// neighbour's new value, and the chain shifts through.
+// SDFHx1 for the shift, QN taking ~(SE ? SI : D) at the rising edge. The kit's model keeps its state
+// in a sequential UDP, which Verilator turns into blocking updates, so a marker ran through several flops
+// on one edge (614 to 654 flops measured on chains of 1,260). Here the update is non-blocking.
 module scan_flop (QN, D, SE, SI, CLK);
-  output QN;
+  output reg QN;
   input D, SE, SI, CLK;
 
-  wire qn_now;
-
-  SDFHx1_ASAP7_75t_R flop (.QN(qn_now), .D(D), .SE(SE), .SI(SI), .CLK(CLK));
-
-  assign #0.05 QN = qn_now;
+  always @(posedge CLK) QN <= ~(SE ? SI : D);
 
 endmodule

@@ -10,7 +10,8 @@ module scan_tb;
 
   logic         clk = 1'b0;
   logic         apb_pclk = 1'b0;
-  logic         scan_en = 1'b1;
+  // a constant, so that the simulator folds it into every scan mux and drops the functional logic
+  wire          scan_en = 1'b1;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 

@@ -1,0 +1,34 @@
+Equivalence of the layout netlist
+=================================
+
+The equivalence step gave no answer within 30 minutes on the routed netlist of
+run route-5, with 280 to 292 registers reported without a partner. The same
+registers are unpaired on the synthesized netlist: synthesis removed 313
+registers as unused, and they feed no output. They were not the cause.
+
+The reference holds unknown values at the 11 places where the RTL reads past
+the end of an array (an index of 4 bits into 12 entries, for example), and
+synthesis may give any value there. The job treated them as free inputs, so
+the checker found no relation. Taken as don't-care, and guided by the stages of
+the synthesis run that made the netlist, each netlist is proved equal:
+
+=================================== ========================= =============
+Netlist                             Result                    Time, 4 threads
+=================================== ========================= =============
+synthesized, free unknowns          no answer (exit 2)        27 min
+synthesized, don't-care, no stages  no answer (exit 2)        15 min
+synthesized                         equivalent                80 s
+placed, chains stitched             equivalent                87 s
+routed, run route-7                 equivalent                74 s
+placed, one AND2 made OR2 (APB)     different (exit 1)        520 s
+placed, one AND2 made OR2 (LLR)     no answer (exit 2)        900 s
+=================================== ========================= =============
+
+Each proof covers the whole netlist at once, with 3,252 compare points and the
+24 memories compared at their pins, ``scan_en`` held at 0 and the scan outputs
+removed from both sides.
+
+Open: the proof needs the out-of-range reads to be don't-care, which the RTL
+does not state, and it checks no glitch or crossing (both clocks are listed
+with the control rule off). A fault deep in the datapath can end with no
+answer rather than a difference; it still fails the step.
