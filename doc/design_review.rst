@@ -137,7 +137,7 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        becomes 380 ps at most and no more than 20 ps below it.
      - Clock tree run with the project's skew and insertion script at every
        corner
-     - open: skew 56.0 ps slow and 37.3 ps fast met, insertion 354.3 ps below the window of 360 to 380 (run route-6)
+     - passed: insertion 373.2 ps, skew 50.4 ps slow and 41.1 ps fast (run route-7)
    * - DR-11
      - A budget of 30,000 cells for the weight engine did not cover four
        complex MAC units, the matrix registers and operand muxes that select

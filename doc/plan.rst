@@ -889,7 +889,7 @@ Targets
 The table gives every target of the requirements and what measures it.
 "Signoff" is the sign-off command with the specification's limits for the level,
 a script is one of the project's own, and a bench assertion fails the bench run
-that breaks it. No target has been measured yet.
+that breaks it.
 
 .. list-table::
    :header-rows: 1

@@ -28,6 +28,16 @@ Each proof covers the whole netlist at once, with 3,252 compare points and the
 24 memories compared at their pins, ``scan_en`` held at 0 and the scan outputs
 removed from both sides.
 
+The 11 reads lie in the channel input, the decompressor and the LLR output.
+Monitors added to a copy of the testbench counted cycles with an index out of
+range and cycles in which such a read was used: over the 12 bench runs only the
+decompressor's word select (``entry_word`` at 6 after each beat) went out of
+range, and no read was used at any site. The others can go out of range only
+from power-up until the first slot or bundle has passed, which two-state
+simulation cannot show and which was argued from the code. In every case the
+value reaches at most the memory's write data with the write enable low, or
+``m_llr_tuser`` while ``m_llr_tvalid`` is low.
+
 Open: the proof needs the out-of-range reads to be don't-care, which the RTL
 does not state, and it checks no glitch or crossing (both clocks are listed
 with the control rule off). A fault deep in the datapath can end with no

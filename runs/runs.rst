@@ -25,6 +25,7 @@ route-3     route     99,645    -89.7    -53.3    7.8      none      (no)  (not 
 route-4     eco, fill 99,830    -94.4    -41.5    3.0      none      0     42,824       route-trunks, eco-first
 route-5     eco, fill 99,830    -98.6    -41.3    2.8      none      0     42,832       route-trunks, eco-first
 route-6     eco, GDS  105,280   +4.5     0        10.1     none      0     43,787       rtl-timing, pdn-banks
+route-7     eco, GDS  106,615   -1.9     -0.002   9.9      none      0     43,683       xcheck-tlast, cts-memories
 =========== ========= ========= ======== ======== ======== ========= ===== ============ ============================
 
 Area is the design area that the layout program reports (cells, taps and
@@ -57,3 +58,17 @@ item, the floorplan check gave a starting utilization of 58.0% (59.0% placed;
 regions 43.8, 25.4, 38.2 and 28.1%), the rule check passed every rule, SLVT
 was 10.9% of the instances, and the clock check gave skew 56.0 ps slow and
 37.3 ps fast but a mean insertion of 354.3 ps, below its window of 360 to 380.
+
+In route-7, the whole flow on the RTL of commit bf00d67 (the LLR tlast flop)
+with the clock tree of commit 3eae8cb (``make final``, 6 minutes 22 seconds on
+8 threads), the row gives global route as the others do (96 gcell edges over
+the adjusted capacity, all with free tracks). After the ECO step the flow's
+report of the extracted layout gave setup +4.3 ps and hold +9.5 ps, the gate
+passed every item, the floorplan check gave a starting utilization of 58.2%
+(59.1% placed; regions 44.2, 23.3, 38.7 and 28.4%), the rule check passed
+every rule (23,172 pin-dense cells padded, 334 trunk nets), SLVT was 9.4% of
+129,424 instances, and the clock check gave a mean insertion of 373.2 ps with
+skew 50.4 ps slow and 41.1 ps fast. A first run of the same RTL with the
+earlier tree gave skew 71.2 ps, with the memories clocked up to 423.8 ps (record
+cts-memories). Synthesis of this RTL gave 106,615 cells, 1,335 more
+than the frozen RTL for one flop; the cause was not looked into.
