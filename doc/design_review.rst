@@ -49,7 +49,7 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        with ``scan_en`` on its test enable. Synthesis infers none.
      - Scan shift simulation of all 16 chains on the routed netlist, and the
        CI scan check of the ICG test enables
-     - passed: 147 gates have scan_en on their test enable (check_floorplan, run route-2); shift simulation not yet run
+     - passed: 147 gates have scan_en on their test enable (check_floorplan, run route-7); the shift simulation passes all 16 chains (route-7)
    * - DR-03
      - The first pipeline met the latency bound with margin only at 256QAM.
        With QPSK a beat fills three layer cycles after the RE's first layer,
@@ -125,7 +125,7 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        the partial sums of the two lane halves meet in the east strip.
      - Placement at the first floorplan, with the utilization of each region
        from the project's script
-     - passed: regions at 44, 32, 37 and 29% (run route-2)
+     - passed: regions at 44.2, 23.3, 38.7 and 28.4% (run route-7)
    * - DR-10
      - A clock tree fed from a pin on the south edge reaches the north arm in
        about 395 to 425 ps at SS, with two gating levels and RVT buffers, above
@@ -147,7 +147,7 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
      - The engine's registers are banked by the MAC unit that reads them, its
        budget is 35,000 cells, and it is synthesized first.
      - First synthesis, with cells reported by unit against the plan
-     - open: engine 57,780 cells against 35,000; design 99,621
+     - open: engine 57,780 cells against 35,000; design 106,615 (route-7)
    * - DR-12
      - The fallback of 4 lanes serves one carrier, not three (two carriers
        need 183.5 M RE/s against 175), misses the latency bound, and splits the

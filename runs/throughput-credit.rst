@@ -43,5 +43,10 @@ and 15. With every carrier at 256QAM the current RTL gives 350 x 13/14 =
 The fix is a depth of 14 (78 flops more, no width change, since the space
 counter reaches 112 of 127), which keeps the latency bound of 15. It is an RTL
 change after freeze and needs a new layout and a whole sign-off run, so it was
-not made on route-7 and stays open. Not checked: the timing of the deeper FIFO
-on the ``m_llr_tready`` paths.
+not made on route-7 and stays open. A trial layout of it (``make final`` on a
+copy of commit 72e0883 with the depth changed, 107,817 cells) met setup by
++0.4 ps and hold by +10.1 ps on the flow's extracted timing, but its tree came
+out at 63.6 ps of skew at the slow corner (342.6 to 406.1 ps), over the limit
+of 60. A tree step that also moved late clock gates up a level moved none of
+them and gave 83.8 ps, so it was dropped. The tree's margin on skew is the
+work that the fix needs first.

@@ -40,6 +40,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chained after the floorplan, so the RTL ties scan_out low and reads no scan_in"
 
+# carry-save registers that synthesis recodes
+# Each product or partial sum is kept as a sum word and a carry word, and only their total is used.
+# Synthesis may split that total differently between the two words and drops the carry's constant
+# low bits, so these registers have no one-to-one partner. The equivalence proof of the whole
+# netlist, with registers free, covers them, and the accumulators and rounded sums behind them rest
+# on the random runs.
+[[retimed]]
+registers = ["g_lane*.u_lane.product_carry*", "u_weight_engine.g_lanes*.u_lane.u_cmac.product_carry*", "u_eq_combine.partial_*"]
+reason = "synthesis recodes the split of each carry-save pair between its sum and carry words; the total is unchanged"
+
 # crossings
 [[crossing]]
 scheme = "reset"
