@@ -11,42 +11,48 @@ outline around the accelerator's SRS and PRACH block.
 
 ![Routed layout](doc/layout.png)
 
-The block is **not signed off**. The routed layout of the current RTL (run
-route-6) meets setup and hold on the flow's extracted timing, has no router
-violation and meets every manufacturability rule, but the whole sign-off
-command has judged only the earlier layout of run route-2, and the items below
-are open.
+The block is **not signed off** yet. The routed layout of run route-7 passed
+every check of the whole sign-off run but four: the RTL comparison, on
+carry-save registers that synthesis recodes (now listed, and the check then
+passed alone on the same layout), and three stale rows of the pending list,
+now removed. A second whole run gives the verdict; until it reads SIGNOFF
+PASS, the block is not signed off.
 
 ## Targets and results
 
-Layout figures come from run route-6: commit `2fac634`, RTL of commit
-`0e79aeb`, built by `make final` and judged by `make gate`, `make check`.
-Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the
+Figures come from run route-7: the layout built by `make final` from commit
+`3eae8cb` (RTL of commit `bf00d67`), judged by the whole sign-off run of
+commit `4cf64f1` (record `runs/signoff-route7.rst`, figures in
+`runs/signoff.csv`) and by the project's own checks on the same layout.
+Timing is sign-off's, on extracted parasitics with 5% OCV, 10% on the
 typical-only SRAM views (so memory paths are estimates) and the
-specification's uncertainty, on parasitics extracted by the flow. Sign-off
-figures come from the first whole sign-off run, on the older layout of run
-route-2 (record `runs/signoff-first.rst`).
+specification's uncertainty.
 
-| Target | Specification | Result | Measured by |
+| Target | Specification | Result (route-7) | Measured by |
 |---|---|---|---|
-| Core clock | 714 ps | setup +4.5 ps, TNS 0 (route-6); sign-off on route-2: -81.3 ps | flow report; sign-off `slack` |
-| Hold | 8 ps uncertainty | +10.1 ps (route-6); sign-off on route-2: met at every mode and corner | flow report; sign-off `slack` |
-| Clock skew, core | 60 ps | 56.0 ps slow, 37.3 ps fast | `scripts/check_clock.tcl`, route-6 |
-| Insertion delay, core | 380 ps at most, within 20 ps | missed: 354.3 ps | `scripts/check_clock.tcl`, route-6 |
-| Throughput | 275 M RE/s | 333.1 M RE/s (350.1 before the timing restructure) | bench workload run, `bench_re_per_us` |
+| Setup, func | 714 ps at SS | +6.0 ps SS, +89.2 TT, +132.8 FF; TNS 0 | sign-off `slack` |
+| Hold, func | 8 ps uncertainty | +30.4 ps SS, +17.7 TT, +8.3 FF | sign-off `slack` |
+| Setup and hold, shift | 10 ns | setup +241.9 ps SS; hold as func | sign-off `slack` |
+| Port skew | 5% of the period | 18.7 ps of 35.7 | sign-off `clocks` |
+| Clock skew, core | 60 ps | 50.4 ps SS, 41.1 ps FF | `scripts/check_clock.tcl` |
+| Insertion delay, core | 360 to 380 ps at SS | 373.2 ps (sign-off's mean 375.9) | `scripts/check_clock.tcl` |
+| Static IR drop | 3% per rail | 1.67% VDD, 1.41% VSS | sign-off `ir` |
+| Power | (no limit) | 182.4 mW on the workload at TT | sign-off `power` |
+| Throughput | 275 M RE/s | 333.1 M RE/s | bench workload run |
 | Latency, read to first LLR | 15 cycles | 14, 15 with a pair-3 stall | design assertion in every bench run |
-| SLVT share | 32% of instances | 10.9% | `scripts/vt_share.py`, route-6 |
-| Starting utilization | 58% of the L | 58.0% (59.0% placed) | `scripts/check_floorplan.py`, route-6 |
-| Scan | 16 chains | 15 core chains of 1,260 or 1,261 flops, 1 APB chain of 485 | `scripts/check_floorplan.py`, route-6 |
-| Clock trunks on M6/M7 | no trunk wire below M6 | met (only the via stacks at trunk pins) | `scripts/check_rules.py`, route-6 |
-| Pin-dense cells padded | every cell with 6 or more signal pins | 22,602 cells, all padded | `scripts/check_rules.py`, route-6 |
-| Reserved M6/M7 tracks, notch | no shape | none | `scripts/check_rules.py`, route-6 |
-| Router violations | 0 | 0 | router, route-6 |
-| Static IR drop | 3% per rail | sign-off on route-2: 5.86% VDD, 3.60% VSS; new bank grid on route-2: 2.73%, 1.33% (estimate) | sign-off `ir`; record `runs/pdn-banks.rst` |
-| Cells | about 85,000 | 105,280 after synthesis | synthesis, route-6 |
-| Bench, coverage, mutants | every run, 90%, the bars | 12 of 12 runs; coverage and mutants pass | sign-off `bench`, `coverage`, `mutants` |
-| DRC, LVS, equivalence to synthesis, gate-level simulation | pass | pass on route-2 | sign-off `drc`, `lvs`, `equiv`, `gatesim` |
-| Power | (no limit) | 179.8 mW on the workload, typical corner, route-2 | sign-off `power` |
+| SLVT share | 32% of instances | 9.4% of 129,424 | `scripts/vt_share.py` |
+| Starting utilization | 58% of the L | 58.2% (59.1% placed) | `scripts/check_floorplan.py` |
+| Scan | 16 chains | 15 core chains of 1,260 or 1,261 flops, 1 APB chain of 485; every chain shifts | `scripts/check_floorplan.py`, `make scan-shift` |
+| Clock trunks on M6/M7 | no trunk wire below M6 | met (only the via stacks at trunk pins) | `scripts/check_rules.py` |
+| Pin-dense cells padded | every cell with 6 or more signal pins | 23,172 cells, all padded | `scripts/check_rules.py` |
+| Reserved M6/M7 tracks, notch | no shape | none | `scripts/check_rules.py` |
+| Router violations, DRC | 0 | 0; sign-off DRC 0 | router, sign-off `drc` |
+| LVS, equivalence, gate-level simulation | pass | pass | sign-off `lvs`, `equiv`, `gatesim` |
+| Equivalence of the routed netlist to the RTL | proved | proved, 74 s | `make equivalence` |
+| Control outputs after reset | never unknown | none unknown in 4,039 checks | `make xcheck` |
+| Coverage | 90% | 99.5% of lines, 98.5% of branches | sign-off `coverage` |
+| Mutants | the bars | 96.7%, 95.0% in control logic | sign-off `mutants` |
+| Cells | about 85,000 | 106,591 after synthesis | sign-off `size` |
 
 Flat timing across a hierarchy does not apply: the block is one level.
 
@@ -56,41 +62,34 @@ Closed: the specification and its two reviews (doc/), the bit-exact reference
 model and its accuracy measurement, the whole RTL at full size, the testbench
 with its twelve runs against the model, constraints for both modes, the layout
 flow from synthesis through detailed routing, the ECO stage and the GDS, the
-project's floorplan, scan, Vt, rule and clock checks, and the landing checks.
-RTL freeze is declared at commit `0e79aeb`; from there an RTL change needs a
-reason from a report, a review or a failing test, and the outline is fixed at
-229.50 x 369.09 um with a notch of 80.30 x 147.69 um.
+project's floorplan, scan, Vt, rule, clock, reset and scan-shift checks, the
+equivalence proof, and the landing checks. RTL freeze is declared at commit
+`0e79aeb`; from there an RTL change needs a reason from a report, a review or a
+failing test (the one since, commit `bf00d67`, came from the failing reset
+check), and the outline is fixed at 229.50 x 369.09 um with a notch of
+80.30 x 147.69 um.
 
-Open, each listed in `signoff/pending` with its figure where it is a known miss:
+Open:
 
-- Insertion delay: 354.3 ps against the window of 360 to 380 ps.
-- Equivalence: the equivalence checker gives no answer within 30 minutes on
-  the routed netlist (280 to 292 registers unpaired). The sign-off command's
-  own equivalence check of the routed against the synthesized netlist passed
-  on route-2.
-- The whole sign-off command has not run on the layout of the current RTL. On
-  route-2 it failed setup, IR drop, port skew and the RTL comparison (that
-  layout was older than the RTL); the fixes that followed are in
-  `runs/signoff-first.rst`, and their figures on route-6 are the flow's own.
-  Its verdict on route-2 was SIGNOFF FAIL on rtl, structure, crossings, ir,
-  slack, clocks and record, with 22 checks passed, DRC among them.
-- Throughput fell from 350.1 to 333.1 M RE/s with the pipeline stage added for
-  timing; it still meets 275. The cause is not yet diagnosed.
-- Two mutants survive the bench: one in the reciprocal's correction sum (bit 3
-  of a carry-save AND), which the top-level runs reach with too few reciprocal
-  inputs, and one P-file write in the weight engine, shown unobservable by
-  logging every P-file read.
+- Sign-off: the verdict of the second whole run on route-7 (see above).
+- Throughput: 333.1 M RE/s, against 350 from one RE every 4 cycles. The LLR
+  credit loop grew to 14 cycles with the stage added for timing, while the FIFO
+  gives 13 beats of credit, so 256QAM stalls once in 14 cycles (325 M RE/s with
+  every carrier at 256QAM). A depth of 14 restores 350.1 in a copy; a trial
+  layout of it met timing, but its tree came out at 63.6 ps of skew, so it is
+  not taken yet (record `runs/throughput-credit.rst`).
+- The equivalence proof takes the RTL's 11 reads past an array's end as
+  don't-care; none reaches a valid beat in the bench runs, but the RTL does not
+  state it (record `runs/equivalence.rst`).
+- Two mutants survive; both change no output for any input (record
+  `runs/mutants-survivors.rst`), so no test can catch them.
 - The weight engine is 57,800 cells against the plan's 35,000, so the design is
-  about 105,000 cells against 85,000; the specification's planned size follows
+  about 106,600 cells against 85,000; the specification's planned size follows
   the synthesis.
 - The locked limit `cells = 170000` states twice the requirements' planned
-  size as the planned size. It is listed and not changed.
-- The four-state reset check (`make xcheck`) fails: `m_llr_tlast` is unknown
-  after reset, because it comes from the LLR FIFO's head register without a
-  reset and is not masked by `m_llr_tvalid`.
-- The scan shift simulation (`make scan-shift`) traces 16 complete chains in the
-  routed netlist, but has not passed a shift yet: its first zero-delay run hit a
-  race behind the clock gates, and the corrected run has not finished.
+  size as the planned size. It is listed in `signoff/pending` and not changed.
+- The skew margin of the tree is small (50.4 ps against 60), and the
+  registers alone spread over about 50 ps.
 
 ## Building and testing
 
@@ -101,13 +100,16 @@ The test command, which CI runs through `.ci/run`:
 It runs the reference model's tests, the unit benches, the sign-off command's
 function checks (`lock`, `design`, `bench`, `coverage`, `mutants`), the layout
 flow at full size through detailed routing and the GDS, a report and gate of
-the routed layout against `signoff/pending`, the floorplan and rule checks, an
-early sign-off run on the placed DEF, and the equivalence proof. The last line
+the routed layout against `signoff/pending`, the floorplan, rule and clock
+checks, the four-state reset check, the scan shift of every chain, an early
+sign-off run on the placed DEF, and the equivalence proof. The last line
 counts the steps that passed and failed.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 (GDS), `views` (netlist, LEF, Liberty, SPEF, SDC), `bench`, `check`, and
-`make signoff`, which runs the whole sign-off command on the routed layout.
+`make signoff`, which builds the layout from a clean checkout to GDS and runs
+the whole sign-off command and then every project check (floorplan, rules,
+clock, reset, scan shift, equivalence).
 
 The project needs the machine's `signoff` command for sign-off, and the
 synthesis, layout, simulation and equivalence programs listed in
