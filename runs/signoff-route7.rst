@@ -61,5 +61,14 @@ Cells                              106,591 synthesized, 129,424 placed
 
 Not run in it: the project's own checks (``make check``, ``xcheck``,
 ``scan-shift``, ``equivalence``), which ran on the same layout outside the
-command. A second whole run with the listing and the pending rows removed was
-started on the same layout to give the verdict.
+command.
+
+A second whole run on the same layout, with the listing and the pending rows
+removed (commit 4cf64f1, 8 cores, 90 minutes, without ``--record``), passed:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 2934 s
+   PASS  clocks       16 of 16 items passed, 5369 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ulrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

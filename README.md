@@ -11,17 +11,17 @@ outline around the accelerator's SRS and PRACH block.
 
 ![Routed layout](doc/layout.png)
 
-The block is **not signed off** yet. The routed layout of run route-7 passed
-every check of the whole sign-off run but four: the RTL comparison, on
-carry-save registers that synthesis recodes (now listed, and the check then
-passed alone on the same layout), and three stale rows of the pending list,
-now removed. A second whole run gives the verdict; until it reads SIGNOFF
-PASS, the block is not signed off.
+The routed layout of run route-7 is **signed off**: the whole sign-off run of
+commit `4cf64f1` on it gave SIGNOFF PASS (29 checks passed, 5 not applicable),
+and the project's own checks pass on the same layout (floorplan, rules, clock,
+reset, scan shift, equivalence). That run judged a copy of the layout that
+`make final` built; `make signoff` as one target from a clean checkout was not
+run end to end, though a clean CI build reproduced the same layout figures.
 
 ## Targets and results
 
 Figures come from run route-7: the layout built by `make final` from commit
-`3eae8cb` (RTL of commit `bf00d67`), judged by the whole sign-off run of
+`3eae8cb` (RTL of commit `bf00d67`), judged by the whole sign-off runs of
 commit `4cf64f1` (record `runs/signoff-route7.rst`, figures in
 `runs/signoff.csv`) and by the project's own checks on the same layout.
 Timing is sign-off's, on extracted parasitics with 5% OCV, 10% on the
@@ -71,7 +71,6 @@ check), and the outline is fixed at 229.50 x 369.09 um with a notch of
 
 Open:
 
-- Sign-off: the verdict of the second whole run on route-7 (see above).
 - Throughput: 333.1 M RE/s, against 350 from one RE every 4 cycles. The LLR
   credit loop grew to 14 cycles with the stage added for timing, while the FIFO
   gives 13 beats of credit, so 256QAM stalls once in 14 cycles (325 M RE/s with
