@@ -90,3 +90,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_re_per_us"
 min = 275.0
+
+# outline fixed at RTL freeze: 229.50 x 369.09 um bounding box of the L, 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 84707.0
