@@ -646,6 +646,15 @@ After a core reset the core requests the applied set itself, by the same
 handshake. Both input streams stay held until that set is committed, and
 ``STATUS[1]`` reads 1 from then on.
 
+Carrier indices are two bits wide, and index 3 is never formed. Every lookup by
+carrier index (settings, bundle map and code-block counts) reads zero settings
+for index 3, that is a disabled carrier without bundles or code blocks. In the
+same way the decompressor's word select reads zero for words 6 and 7, past the
+six mantissa words of a beat, and the output FIFO reads zero for pointer values
+past its last entry. None of these values reaches a port, but every read of the
+RTL is defined, so that a netlist is proved equal to the RTL with unknown values
+compared as values.
+
 =========================
 Scan and clock gating
 =========================

@@ -178,7 +178,7 @@ module ulrx_channel_in
     end
   end
 
-  assign bundle_last = 7'(bundle_offset + 7'd1) >= framing_cfg.carrier[carrier].bundle_count;
+  assign bundle_last = 7'(bundle_offset + 7'd1) >= carrier_settings(framing_cfg, carrier).bundle_count;
   assign beat_last = beat == 4'd8;
 
   assign engine_valid = mode == RUN && in_slot && count != 2'd0;
@@ -206,7 +206,7 @@ module ulrx_channel_in
     if (start_slot) begin
       slot_half <= start_half;
       carrier <= first_carrier;
-      bundle <= cfg.carrier[first_carrier].bundle_first;
+      bundle <= carrier_settings(cfg, first_carrier).bundle_first;
       bundle_offset <= '0;
       beat <= '0;
     end else if (beat_sent) begin
@@ -219,7 +219,7 @@ module ulrx_channel_in
           bundle_offset <= bundle_offset + 7'd1;
         end else begin
           carrier <= next_carrier;
-          bundle <= framing_cfg.carrier[next_carrier].bundle_first;
+          bundle <= carrier_settings(framing_cfg, next_carrier).bundle_first;
           bundle_offset <= '0;
         end
       end

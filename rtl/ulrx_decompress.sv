@@ -144,7 +144,7 @@ module ulrx_decompress
       beat_slot_number = half_slot[target_half];
       beat_symbol = '0;
       beat_carrier = first_enabled(half_cfg[target_half]);
-      beat_bundle = half_cfg[target_half].carrier[beat_carrier].bundle_first;
+      beat_bundle = carrier_settings(half_cfg[target_half], beat_carrier).bundle_first;
       beat_offset = '0;
       beat_prb = '0;
       beat_antenna = '0;
@@ -190,7 +190,7 @@ module ulrx_decompress
   assign prb_last = single_prb || beat_prb == 2'd3;
   assign bundle_first_beat = beat_prb == 2'd0 && beat_antenna == 3'd0;
   assign bundle_end = prb_last && beat_antenna == 3'd7;
-  assign bundle_last = 7'(beat_offset + 7'd1) >= beat_cfg.carrier[beat_carrier].bundle_count;
+  assign bundle_last = 7'(beat_offset + 7'd1) >= carrier_settings(beat_cfg, beat_carrier).bundle_count;
   assign symbol_last = beat_symbol == beat_cfg.symbols - 4'd1;
   assign slot_end = bundle_end && bundle_last && carrier_last && symbol_last;
 
@@ -273,14 +273,14 @@ module ulrx_decompress
       end else if (!carrier_last) begin
         antenna <= '0;
         prb <= '0;
-        bundle <= beat_cfg.carrier[next_carrier].bundle_first;
+        bundle <= carrier_settings(beat_cfg, next_carrier).bundle_first;
         bundle_offset <= '0;
         carrier <= next_carrier;
         symbol <= beat_symbol;
       end else begin
         antenna <= '0;
         prb <= '0;
-        bundle <= beat_cfg.carrier[restart_carrier].bundle_first;
+        bundle <= carrier_settings(beat_cfg, restart_carrier).bundle_first;
         bundle_offset <= '0;
         carrier <= restart_carrier;
         symbol <= beat_symbol + 4'd1;
@@ -303,8 +303,8 @@ module ulrx_decompress
     fill_desc.slot = beat_slot_number;
     fill_desc.half = beat_half;
     fill_desc.single_prb = single_prb;
-    fill_desc.modulation = beat_cfg.carrier[beat_carrier].modulation;
-    fill_desc.layers_m1 = beat_cfg.carrier[beat_carrier].layers_m1;
+    fill_desc.modulation = carrier_settings(beat_cfg, beat_carrier).modulation;
+    fill_desc.layers_m1 = carrier_settings(beat_cfg, beat_carrier).layers_m1;
     fill_desc.weight_row = (beat_half ? 11'(ROWS_PER_HALF) : 11'd0) + {1'b0, sinr_word, 2'b00};
     fill_desc.sinr_word = sinr_word;
     fill_desc.slot_first = beat_symbol == 4'd0 && beat_offset == 7'd0;
@@ -497,11 +497,14 @@ module ulrx_decompress
     return shifted[15:0];
   endfunction
 
+  // words 6 and 7 lie past the six mantissa words and read as zero
   function automatic logic [63:0] expand_word(input logic [219:0] beat, input logic [2:0] word);
-    logic [3:0]  exponent;
-    logic [35:0] pair;
+    logic [3:0]   exponent;
+    logic [287:0] words;
+    logic [35:0]  pair;
     exponent = beat[219:216];
-    pair = beat[36*word +: 36];
+    words = {72'd0, beat[215:0]};
+    pair = words[36*word +: 36];
     return {expand(pair[35:27], exponent), expand(pair[26:18], exponent),
             expand(pair[17:9], exponent), expand(pair[8:0], exponent)};
   endfunction

@@ -66,11 +66,13 @@ module ulrx_llr_out
   end
 
   always_comb begin
+    logic [1:0] pair;
     for (int i = 0; i < 7; i++) begin
+      pair = 2'(i - int'(residue_pairs));
       if (i < int'(residue_pairs)) begin
         window[i] = residue[i];
       end else if (i - int'(residue_pairs) < 4) begin
-        window[i] = {llr[2*(i-int'(residue_pairs))+1], llr[2*(i-int'(residue_pairs))]};
+        window[i] = {llr[2*pair+1], llr[2*pair]};
       end else begin
         window[i] = '0;
       end
@@ -126,8 +128,18 @@ module ulrx_llr_out
 
   // the carrier's code-block set is looked up a cycle ahead
   always_ff @(posedge clk) begin
-    carrier_cfg <= half_cfg[sideband_early.half].carrier[sideband_early.carrier];
+    carrier_cfg <= carrier_settings(half_cfg[sideband_early.half], sideband_early.carrier);
   end
+  // carrier 3 is never formed; its lookup reads zero
+  logic [3:0][81:0] carrier_counts;
+
+  always_comb begin
+    carrier_counts = '0;
+    for (int c = 0; c < 3; c++) begin
+      carrier_counts[c] = {beat_index[c], next_start[c], block[c], next_length[c], more[c]};
+    end
+  end
+
   assign restart = restart_pending || sideband.slot_first;
   assign following_block = current_block + 8'd1;
 
@@ -139,11 +151,7 @@ module ulrx_llr_out
       current_length = carrier_cfg.cb_short != 8'd0 ? carrier_cfg.cb_len_short : carrier_cfg.cb_len_long;
       current_more = carrier_cfg.cb_count != 8'd0;
     end else begin
-      current_beat = beat_index[sideband.carrier];
-      current_start = next_start[sideband.carrier];
-      current_block = block[sideband.carrier];
-      current_length = next_length[sideband.carrier];
-      current_more = more[sideband.carrier];
+      {current_beat, current_start, current_block, current_length, current_more} = carrier_counts[sideband.carrier];
     end
   end
 
@@ -201,6 +209,16 @@ module ulrx_llr_out
   logic       head_load;
   logic       into_fifo;
 
+  // pointers past the last entry are never formed; they read zero
+  beat_t [15:0] entry_read;
+
+  always_comb begin
+    entry_read = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_read[e] = entry[e];
+    end
+  end
+
   assign pop = head_valid && m_llr_tready;
   assign head_load = !head_valid || m_llr_tready;
   assign into_fifo = emit && !(head_load && count == 4'd0);
@@ -216,7 +234,7 @@ module ulrx_llr_out
   always_ff @(posedge clk) begin
     if (head_load) begin
       if (count != 4'd0) begin
-        head <= entry[read_pointer];
+        head <= entry_read[read_pointer];
       end else begin
         head <= formed;
       end
@@ -229,7 +247,7 @@ module ulrx_llr_out
       head_last <= 1'b0;
     end else if (head_load && (count != 4'd0 || emit)) begin
       if (count != 4'd0) begin
-        head_last <= entry[read_pointer].last;
+        head_last <= entry_read[read_pointer].last;
       end else begin
         head_last <= formed.last;
       end

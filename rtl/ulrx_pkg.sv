@@ -19,6 +19,14 @@ package ulrx_pkg;
     logic [3:0]         symbols;
   } slot_cfg_t;
 
+  // Carrier index 3 is never formed, but its 2 bits can hold it, so a lookup by index reads
+  // zero settings there (a disabled carrier) to keep every read defined.
+  function automatic carrier_cfg_t carrier_settings(slot_cfg_t cfg, logic [1:0] carrier);
+    carrier_cfg_t [3:0] padded;
+    padded = {{$bits(carrier_cfg_t){1'b0}}, cfg.carrier};
+    return padded[carrier];
+  endfunction
+
   localparam int CARRIERS = 3;
   localparam int ANTENNAS = 8;
   localparam int LAYERS = 4;
