@@ -245,12 +245,19 @@ waits while no credit is left, so a stall on ``m_llr_tready`` stops reads and
 loses nothing. With ``m_llr_tready`` high the FIFO drains one beat a cycle and
 the pipeline makes at most one beat a cycle, so credits never run out. After a
 stall the beats ahead of an RE are at most the FIFO depth, so the depth must
-not exceed 15 beats to keep the bound. It must also cover the credit round trip
-(issue to FIFO entry and the return of the credit), or 256QAM at 4 layers loses
-throughput.
+not exceed 15 beats to keep the bound. It must also cover the credit round trip,
+or 256QAM at 4 layers loses throughput. The round trip is 14 cycles: the credit
+count falls a cycle after the issue, the beat reaches the output register after
+stage 11, it leaves a cycle later, the registered credit return follows, and the
+count rises a cycle after that. ``LLR_FIFO_DEPTH`` is therefore 14 beats, the
+output register and 13 entries, and 256QAM at 4 layers issues a layer every
+cycle.
 
-A design assertion in ``ulrx_eq_control`` checks the latency in every bench run,
-for every RE during whose flight ``m_llr_tready`` stays high. A second assertion
+A design assertion in ``ulrx_llr_out`` checks the latency in every bench run,
+for every RE during whose flight ``m_llr_tready`` stays high. Another checks the
+credit: once the FIFO has been empty with ``m_llr_tready`` high for the depth
+plus two cycles, every beat in flight was issued within one round trip, and the
+read issue must not wait for a credit. A further assertion
 in ``ulrx_weight_engine`` checks that each bundle's weights and SINR are written
 within 480 cycles of the acceptance of its first beat, when its nine beats
 arrive back to back.

@@ -98,6 +98,21 @@ def case_workload():
                     plans, noise=0.02, interferer_power=(0.3, 0.6))
 
 
+def case_qam256():
+    symbols = 10
+    c0 = carrier(MOD_256QAM, 4, 14, 3, 6)
+    c1 = carrier(MOD_256QAM, 4, 33, 3, 7)
+    c2 = carrier(MOD_256QAM, 4, 50, 3, 8)
+    cfg = slot_cfg(symbols, c0, c1, c2)
+    plans = [SlotPlan(cfg.copy(), number) for number in (2, 3, 4)]
+    return CaseSpec("qam256", 110, "Full rate at 256QAM: three back-to-back slots with all "
+                    "three carriers at 256QAM and 4 layers, 3 bundles a carrier and 10 symbols. "
+                    "Every layer cycle of the equalizer fills a whole LLR beat, so with "
+                    "m_llr_tready high the output runs at one beat a cycle and 4 cycles an RE "
+                    "only if the read issue never waits for LLR credit.",
+                    plans, noise=0.02, interferer_power=(0.3, 0.6))
+
+
 def case_mods():
     plans = [
         SlotPlan(slot_cfg(2, carrier(MOD_QPSK, 1, 68, 1, (2, 1, 8, 40)),
@@ -251,7 +266,7 @@ def case_tlasterr():
 
 
 CASES = [case_smoke, case_workload, case_mods, case_cfgchange, case_codeblocks, case_pair3,
-         case_backpressure, case_reset, case_tlasterr]
+         case_backpressure, case_reset, case_tlasterr, case_qam256]
 
 
 # traffic

@@ -310,6 +310,7 @@ module ulrx
 
   // equalizer control
   logic         llr_beat_sent;
+  logic         llr_credit_wait;
   logic         eq_active;
   eq_sideband_t sideband_c2;
   logic         sideband_early_valid;
@@ -340,6 +341,7 @@ module ulrx
     .sinr_write_valid   (sinr_write_upcoming),
     .sinr_write_half    (sinr_write_half),
     .llr_beat_sent      (llr_beat_sent),
+    .credit_wait        (llr_credit_wait),
     .active             (eq_active),
     .sideband_c2        (sideband_c2),
     .sideband_early_valid (sideband_early_valid),
@@ -425,6 +427,7 @@ module ulrx
     .m_llr_tkeep        (m_llr_tkeep),
     .m_llr_tuser        (m_llr_tuser),
     .m_llr_tlast        (m_llr_tlast),
+    .credit_wait        (llr_credit_wait),
     .beat_sent          (llr_beat_sent),
     .slot_finished      (slot_finished),
     .slot_finished_half (slot_finished_half)

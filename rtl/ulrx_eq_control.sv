@@ -25,6 +25,7 @@ module ulrx_eq_control
   input  logic         sinr_write_half,
 
   input  logic         llr_beat_sent,
+  output logic         credit_wait,
 
   output logic         active,
   output eq_sideband_t sideband_c2,
@@ -66,6 +67,7 @@ module ulrx_eq_control
                  || (sinr_write_valid && sinr_write_half == current.half);
 
   assign issue = have_bundle && space >= 7'(llr_count) && !conflict;
+  assign credit_wait = have_bundle && space < 7'(llr_count) && !conflict;
   assign bundle_end = issue && layer_last && re_last;
   assign bundle_take = bundle_valid && (!have_bundle || bundle_end);
 

@@ -21,6 +21,7 @@ module ulrx_llr_out
   output logic [12:0]     m_llr_tuser,
   output logic            m_llr_tlast,
 
+  input  logic            credit_wait,
   output logic            beat_sent,
   output logic            slot_finished,
   output logic            slot_finished_half
@@ -340,6 +341,26 @@ module ulrx_llr_out
   always_ff @(posedge clk) begin
     if (!rst && pop && head.first && ready_run >= latency) begin
       assert (latency <= 6'd15) else $error("RE latency of %0d cycles from bank read to output", latency);
+    end
+  end
+
+  // read issue against the llr credit
+  // With the fifo empty and m_llr_tready high for a whole round trip and two cycles more, every
+  // beat in flight was issued within one round trip, which the credit covers, so the read issue
+  // must not wait for it. Only the credit's depth can break this.
+  logic [4:0] drained_run;
+
+  always_ff @(posedge clk) begin
+    if (rst || !m_llr_tready || count != 4'd0) begin
+      drained_run <= '0;
+    end else if (drained_run != 5'd31) begin
+      drained_run <= drained_run + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && drained_run >= 5'(LLR_FIFO_DEPTH + 2)) begin
+      assert (!credit_wait) else $error("read issue waits for llr credit with the fifo drained and m_llr_tready high");
     end
   end
 

@@ -69,6 +69,6 @@ package ulrx_pkg;
     logic       slot_last;
   } eq_sideband_t;
 
-  localparam int LLR_FIFO_DEPTH = 13;
+  localparam int LLR_FIFO_DEPTH = 14;
 
 endpackage

@@ -13,6 +13,7 @@ module ulrx_tb;
   localparam real APB_PERIOD_NS = 10.0;
   localparam real APB_PHASE_NS = 3.3;
   localparam real MIN_RE_PER_US = 275.0;
+  localparam int FULL_RATE_CYCLES_PER_RE = 4;
   localparam real APB_DRIVE_NS = 1.0;
   localparam int APB_WAIT_LIMIT = 16;
   localparam int APB_SYNC_EDGES = 2;
@@ -572,6 +573,14 @@ module ulrx_tb;
           for (int c = 0; c < 3; c++)
             if (!carrier_on(s, c) || carrier_layers(s, c) != 4)
               fail($sformatf("case %s slot %0d carrier %0d is not enabled at 4 layers", case_name, s, c));
+      end
+      "qam256": begin
+        if (slot_count < 3)
+          fail($sformatf("case %s needs at least 3 slots for the steady-state window", case_name));
+        for (int s = 0; s < slot_count; s++)
+          for (int c = 0; c < 3; c++)
+            if (!carrier_on(s, c) || carrier_layers(s, c) != 4 || carrier_mod(s, c) != 3)
+              fail($sformatf("case %s slot %0d carrier %0d is not enabled at 256QAM and 4 layers", case_name, s, c));
       end
       "cfgchange": begin
         int changes;
@@ -1214,18 +1223,26 @@ module ulrx_tb;
 
   // The steady-state window runs from the first LLR beat of slot 1 to the end
   // of the cycle of the last beat of slot 2, so that it holds the REs of both
-  // slots whole and leaves out the start-up of slot 0.
+  // slots whole and leaves out the start-up of slot 0. At 256QAM and 4 layers
+  // every RE is four beats, so the full rate that qam256 must hold there leaves
+  // no cycle of the window without a beat.
   task automatic report_throughput();
     real window_ns;
     real re_per_us;
+    int window_cycles;
     int res;
     window_ns = slot_end_ns[2] + period_ns - slot_start_ns[1];
+    window_cycles = int'(window_ns / period_ns);
     res = slot_res[1] + slot_res[2];
     re_per_us = res * 1000.0 / window_ns;
-    $display("steady state: %0d REs in %.1f ns (%.2f cycles a RE)", res, window_ns, window_ns / period_ns / res);
+    $display("steady state: %0d REs in %.1f ns, %0d cycles (%.2f cycles a RE)", res, window_ns, window_cycles,
+             window_ns / period_ns / res);
     $display("FIGURE steady_start_ns %.1f", slot_start_ns[1]);
     $display("FIGURE steady_end_ns %.1f", slot_end_ns[2] + period_ns);
     $display("FIGURE re_per_us %.1f", re_per_us);
+    if (test_name == "qam256" && window_cycles > FULL_RATE_CYCLES_PER_RE * res)
+      fail($sformatf("%0d cycles for %0d REs, more than %0d cycles an RE", window_cycles, res,
+                     FULL_RATE_CYCLES_PER_RE));
     if (re_per_us < MIN_RE_PER_US)
       fail($sformatf("%.1f REs a microsecond, below %.0f", re_per_us, MIN_RE_PER_US));
   endtask
@@ -1454,6 +1471,7 @@ module ulrx_tb;
     case (test_name)
       "smoke": case_name = "smoke";
       "workload": case_name = "workload";
+      "qam256": case_name = "qam256";
       "mods": case_name = "mods";
       "backpressure": begin
         case_name = "backpressure";
@@ -1576,7 +1594,7 @@ module ulrx_tb;
     end
     else
       run_traffic();
-    if (test_name == "workload")
+    if (test_name == "workload" || test_name == "qam256")
       report_throughput();
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");

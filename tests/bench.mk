@@ -2,7 +2,7 @@ BENCH_DIR := build/bench
 BENCH_TOP := ulrx_tb
 BENCH_PERIOD_NS := 0.714
 BENCH_RUNS := smoke workload mods backpressure core_reset core_stall apb_reset cfgchange \
-              codeblocks pair3 tlasterr registers
+              codeblocks pair3 tlasterr registers qam256
 
 # seeds of the runs that draw them, as the sign-off runs take them
 BENCH_ARGS_backpressure := +seed=3

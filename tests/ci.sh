@@ -51,6 +51,7 @@ step unit_config make unit-config
 step unit_engine make unit-engine
 step unit_datapath make unit-datapath
 step reset_xcheck make xcheck
+step bench_qam256 make bench BENCH_RUNS=qam256
 
 # function checks of the sign-off command, beside the layout flow
 (signoff_step signoff/ulrx.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function \
