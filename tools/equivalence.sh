@@ -50,9 +50,9 @@ PYTHON
 cp -r "$stages" "$folder/in/st"
 
 # job
-# The reference holds x wherever the RTL reads past the end of an array (SV-276), where synthesis
-# may pick any value. The job takes those x as don't-care. Taken as free inputs instead, they left
-# the checker without an answer after 30 minutes.
+# Every array read of the RTL is defined, so an x of the reference can come only from a don't-care
+# default that no register takes. The job compares x as a free value, and a netlist must agree
+# whatever it holds.
 list=$(for lib in $libs; do printf "'%s', " "$lib"; done | sed 's/, $//')
 sed -e "s|@LIBS@|$list|" -e "s|@THREADS@|$threads|" tools/eqcheck.yaml.in > "$folder/job.yaml"
 
