@@ -26,7 +26,7 @@ define layout_step
 	  || (tail -n 20 $(LOGS)/$(2).log; false)
 endef
 
-.PHONY: synth kit floorplan place cts route eco final views image check check-floorplan check-rules check-clock signoff early equivalence clean
+.PHONY: synth kit floorplan place cts route eco final views check-views check-views-bad image check check-floorplan check-rules check-clock signoff early equivalence clean
 
 # content stamps
 # A stage depends on a stamp of its source files, which is rewritten only when
@@ -88,12 +88,47 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(STAMPS)/gds.sum
 	klayout -zz -r flow/gds.py -rd platform=$(PLATFORM_DIR) -rd def=$(RESULTS)/6_final.def -rd out=$@ \
 	  > $(LOGS)/gds.log 2>&1 || (tail -n 20 $(LOGS)/gds.log; false)
 
-# hand-off views: netlist, LEF, SDC, SPEF and Liberty beside the GDS
+# hand-off views: GDS, netlists, LEF, SPEF and Liberty of each corner, SDC of each mode
+# The abstract, netlists, parasitics and clock arrivals come from one session, then the SDC of each
+# mode, then the Liberty of each corner in a session of its own.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
 views: $(RESULTS)/6_final.gds
-	mkdir -p $(LOGS)
-	$(FLOW_ENV) VIEWS_DIR=$(BUILD)/views FLOW_STAGE=views FLOW_INPUT=6_final $(call LAYOUT,flow/views.tcl) \
+	mkdir -p $(VIEWS) $(LOGS)
+	$(FLOW_ENV) VIEWS_DIR=$(VIEWS) FLOW_STAGE=views FLOW_INPUT=6_final $(call LAYOUT,flow/views.tcl) \
 	  > $(LOGS)/views.log 2>&1 || (tail -n 20 $(LOGS)/views.log; false)
-	cp $(RESULTS)/6_final.gds $(BUILD)/views/ulrx.gds
+	for mode in func shift; do \
+	  tclsh flow/sdc_view.tcl constraints/$$mode.sdc $(REPORTS)/views_arrival.tcl $(VIEWS)/ulrx_$$mode.sdc || exit 1; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	  $(FLOW_ENV) VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner FLOW_STAGE=views FLOW_INPUT=6_final \
+	    $(call LAYOUT,flow/timing_model.tcl) > $(LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/ulrx.gds
+
+# the views against the layout: outline, notch, pins and reserved tracks of the LEF, ports of the
+# Liberty, and its arcs against routed timing at each corner, taken by scripts/port_timing.tcl
+CHECK_VIEWS := $(BUILD)/check-views
+check-views:
+	mkdir -p $(CHECK_VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	  $(FLOW_ENV) VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner FLOW_INPUT=6_final PORT_TIMING=$(CHECK_VIEWS)/routed_$$corner.txt \
+	    $(call LAYOUT,scripts/port_timing.tcl) > $(CHECK_VIEWS)/routed_$$corner.log 2>&1 \
+	    || { tail -n 20 $(CHECK_VIEWS)/routed_$$corner.log; exit 1; }; \
+	done
+	scripts/check_views.py $(VIEWS) $(CHECK_VIEWS) --def $(RESULTS)/6_final.def --floorplan flow/floorplan.tcl \
+	  --tracks $(KIT)/reserved_tracks.tcl --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# the same check on a copy of the views with the notch open in the LEF and one clock-to-output arc of
+# the slow Liberty 30 ps late; passes only when the check reports both
+check-views-bad:
+	scripts/check_views.py --break $(VIEWS)-bad $(VIEWS)
+	! $(MAKE) --no-print-directory check-views VIEWS=$(VIEWS)-bad CHECK_VIEWS=$(CHECK_VIEWS)-bad \
+	  > $(CHECK_VIEWS)-bad.log 2>&1
+	cat $(CHECK_VIEWS)-bad.log
+	grep -q '^FAIL  notch' $(CHECK_VIEWS)-bad.log
+	grep -q '^FAIL  timing slow' $(CHECK_VIEWS)-bad.log
 
 # layout picture of the placed design
 image: $(REPORTS)/place.png

@@ -61,6 +61,7 @@ function_job=$!
 # layout flow at full size through detailed routing and the GDS
 step flow make final THREADS=8
 step flow_views make views THREADS=8
+step views_check make check-views THREADS=8
 step flow_report make report
 step flow_gate make gate
 step floorplan_check make check-floorplan
