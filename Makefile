@@ -130,11 +130,11 @@ check-views-bad:
 	grep -q '^FAIL  notch' $(CHECK_VIEWS)-bad.log
 	grep -q '^FAIL  timing slow' $(CHECK_VIEWS)-bad.log
 
-# layout picture of the placed design
-image: $(REPORTS)/place.png
-$(REPORTS)/place.png: $(RESULTS)/3_place.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(RESULTS)/3_place.def IMAGE_PNG=$@ \
-	  openroad -exit flow/image.tcl > $(LOGS)/image.log 2>&1
+# picture of the routed layout
+image: $(REPORTS)/layout.png
+$(REPORTS)/layout.png: $(RESULTS)/6_final.odb scripts/layout_picture.py scripts/layout_db.py
+	PLATFORM_DIR=$(PLATFORM_DIR) openroad -python -exit scripts/layout_picture.py $(RESULTS)/6_final.def $@ \
+	  > $(LOGS)/image.log 2>&1 || (tail -n 20 $(LOGS)/image.log; false)
 
 # project checks on the placed design and the flow settings
 check: check-floorplan check-rules check-clock
