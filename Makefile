@@ -26,7 +26,7 @@ define layout_step
 	  || (tail -n 20 $(LOGS)/$(2).log; false)
 endef
 
-.PHONY: synth kit floorplan place cts route eco final views check-views check-views-bad image check check-floorplan check-rules check-clock signoff early equivalence clean
+.PHONY: synth kit floorplan place cts route eco final views check-views check-views-bad image check check-floorplan check-rules check-clock signoff early equivalence equivalence-bad clean
 
 # content stamps
 # A stage depends on a stamp of its source files, which is rewritten only when
@@ -159,6 +159,14 @@ early: $(RESULTS)/3_place.odb
 # the routed netlist against the rtl
 equivalence: $(RESULTS)/6_final.odb
 	$(call EQUIVALENCE,$(BUILD)/equivalence,$(RESULTS)/6_final.v,$(BUILD)/synth/stages)
+
+# the proof must find the difference in a copy with one gate changed (exit 1)
+EQUIVALENCE_BREAK ?= u_apb_regs
+equivalence-bad: $(RESULTS)/6_final.odb
+	mkdir -p $(BUILD)/equivalence-bad-netlist
+	tests/equivalence/break.py $(RESULTS)/6_final.v $(BUILD)/equivalence-bad-netlist/6_final.v $(EQUIVALENCE_BREAK)
+	status=0; $(call EQUIVALENCE,$(BUILD)/equivalence-bad,$(BUILD)/equivalence-bad-netlist/6_final.v,$(BUILD)/synth/stages) \
+	  || status=$$?; echo "equivalence-bad: exit $$status"; test $$status -eq 1
 
 # the whole sign-off from a clean build, then the project's own checks; all run before the verdict
 SIGNOFF_ARGS ?=
