@@ -536,12 +536,13 @@ hold. The slow corner is SS at 0.63 V and 100 C. Signoff applies 5% OCV to the
 cells and 10% to the three macros, whose views are typical only. The core clock
 tree must hold skew within 60 ps and reach an insertion delay of at most 380 ps
 at SS, and no less than 360 ps, to balance with the neighbouring blocks. A tree
-that comes out shorter is delayed at its root. The memories' clock pins are
-taken off the tree builder's macro tree and hung on the register tree, each
-through a buffer beside its pin, one level above the nearest register leaf; a
-memory that comes out more than 15 ps after the registers' mean is moved up a
-further level. The registers on port paths must lie within 5% of the period of
-the mean.
+that comes out shorter is delayed at its root. The memories' clock pins stay
+on the tree as sinks of the tree builder, which clocks them within the spread
+of the registers, and a memory that comes out early gets delay buffers in
+front of its pin. Each clock gate's registers must come out at the registers'
+mean as a group, so a gate hung too low moves up a level and one hung too high
+gets delay buffers in front of its clock pin. The registers on port paths must
+lie within 5% of the period of the mean.
 
 Port delays count from the mean clock arrival at the registers. Every port is
 driven by ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF.

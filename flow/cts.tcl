@@ -5,51 +5,11 @@ set block [ord::get_db_block]
 # clock wires are estimated on the trunk layers
 set_wire_rc -clock -layers {M6 M7}
 
-# memories leave the tree
-# The tree builder would give the 24 SRAM clock pins a macro tree of their own, clocked well before the
-# registers. They are taken off now and hung on the register tree once it stands.
-set memory_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm clk]
-    dict set memory_clocks [$inst getName] [[$pin getNet] getName]
-    $pin disconnect
-}
-
 # trees of core_clk and apb_clk
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -balance_levels -apply_ndr none {*}[step_options cts]
 
-# memories onto the register tree
-# Each memory gets a buffer of its own beside its clock pin, fed from the input of the leaf buffer nearest
-# to that pin, so the memory is clocked at the level of the registers around it. The buffer is a BUFx12,
-# because the memory's clock pin alone is 25 fF. The seven banks of the column share one such input net,
-# which then spans the column, so every driver of a net that feeds memories becomes a BUFx12 as well.
-proc register_leaves {net_name} {
-    set block [ord::get_db_block]
-    set queue [list [$block findNet $net_name]]
-    set leaves {}
-    set seen {}
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[string match SDFH* [$master getName]]} {
-                lappend leaves $net
-            } elseif {[string match BUF* [$master getName]]} {
-                foreach out [[$iterm getInst] getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
-                }
-            }
-        }
-    }
-    lsort -unique $leaves
-}
-
+# driver of a net
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -57,60 +17,16 @@ proc net_driver {net} {
     return ""
 }
 
-set leaves_of {}
-set memory_parents {}
-set memory_index 0
-dict for {name net_name} $memory_clocks {
-    if {![dict exists $leaves_of $net_name]} { dict set leaves_of $net_name [register_leaves $net_name] }
-    set inst [$block findInst $name]
-    set pin [$inst findITerm clk]
-    set pin_x [[$pin getBBox] xCenter]
-    set pin_y [[$pin getBBox] yCenter]
-    set best ""
-    set best_distance 0
-    foreach leaf [dict get $leaves_of $net_name] {
-        set driver [net_driver $leaf]
-        if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} continue
-        set box [[$driver getInst] getBBox]
-        set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $driver
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} { error "cts: no register leaf of $net_name for $name" }
-    set parent [[[$best getInst] findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_memory_$memory_index]
-    set box [$inst getBBox]
-    set dbu [$block getDbUnitsPerMicron]
-    set side [expr {$pin_x < [$box xCenter] ? [$box xMin] - 3 * $dbu : [$box xMax] + 2 * $dbu}]
-    $buffer setLocation $side [expr {$pin_y - $pin_y % 270}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clknet_memory_$memory_index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
-    dict set memory_parents [$parent getName] [net_driver $parent]
-    incr memory_index
-}
-dict for {name driver} $memory_parents {
-    if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        [$driver getInst] swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-    }
-}
-global_connect
-
 # the tree evened out, gated branches against free ones
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 step_hook after_clock_tree
 report_clock_skew -clock core_clk
 
-# gated branches
-# Each clock gate's registers, kept as one group, must come out at the mean of all registers. Where the
-# tree builder hung a gate too high, buffers in front of its clock pin make up the gap. The timer names
-# instances without the escapes that the database keeps, so both sides are compared unescaped.
+# latencies at the slow corner
+# Register groups behind each clock gate are found in the database and timed by the timer, which names
+# instances without the escapes that the database keeps, so both sides are compared unescaped. A buffer
+# step in front of a pin is worth about 18 ps.
 proc gated_registers {gate} {
     set queue [list [[$gate findITerm GCLK] getNet]]
     set found {}
@@ -155,9 +71,59 @@ proc gate_groups {} {
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+set step 18.0
+
+# memories against the registers
+# The memories stay on the tree as sinks, and the tree builder clocks them within the spread of the
+# registers. One that comes out early by more than half a buffer step gets buffers in front of its clock
+# pin. A BUFx8 drives the pin of 25 fF.
+estimate_parasitics -placement
+set mean [mean_clock_arrival core_clk slow]
+set memory_delays 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set offset [expr {[clock_pin_latency "[$inst getName]/clk"] - $mean}]
+    set count [expr {int(round(-$offset / $step))}]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -load_pins [list "[$inst getName]/clk"] -buffer_cell BUFx8_ASAP7_75t_L \
+            -buffer_name memory_delay -net_name memory_delay
+        incr memory_delays
+    }
+}
+estimate_parasitics -placement
+set mean [mean_clock_arrival core_clk slow]
+set offsets [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    expr {[clock_pin_latency "[$inst getName]/clk"] - $mean}
+}]
+puts [format "cts: %d buffers in front of memories, memories %.1f to %.1f ps from the mean" \
+    $memory_delays [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
+# gated branches
+# Each clock gate's registers, kept as one group, must come out at the mean of all registers. Where the
+# tree builder hung a gate too low, the gate moves up a level, to the input of the buffer that drives it,
+# until its group is late by no more than half a buffer step (a level is worth about 50 ps). Where it hung
+# a gate too high, or a move overshot, buffers in front of its clock pin make up the gap.
 estimate_parasitics -placement
 lassign [gate_groups] overall groups
-set step 18.0
+set raised_gates 0
+for {set round 0} {$round < 3} {incr round} {
+    set moved 0
+    foreach group $groups {
+        lassign $group gate clock_pin registers mean
+        if {$mean - $overall <= $step / 2} continue
+        set input [$gate findITerm CLK]
+        set driver [net_driver [$input getNet]]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        $input disconnect
+        $input connect [[[$driver getInst] findITerm A] getNet]
+        incr raised_gates
+        incr moved
+    }
+    if {!$moved} break
+    estimate_parasitics -placement
+    lassign [gate_groups] overall groups
+}
 set delayed 0
 foreach group $groups {
     lassign $group gate clock_pin registers mean
@@ -168,58 +134,15 @@ foreach group $groups {
         incr delayed
     }
 }
-puts [format "cts: %d buffers in front of %d clock gates, mean of all registers %.1f ps" $delayed [llength $groups] $overall]
-
-# memories against the registers
-# A memory's buffer hangs a level above the registers' leaves, and where that net is long the memory is
-# clocked late, which costs hold into it and setup out of it. Such a buffer moves up a level of the tree
-# while the memory lies more than 15 ps after the registers' mean. A level is worth about 50 ps, so a
-# move that leaves the memory more than 20 ps early is taken back.
-set lifted 0
-set previous {}
-set settled {}
-for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -placement
-    set mean [mean_clock_arrival core_clk slow]
-    set moved 0
-    set memory_index 0
-    dict for {name net_name} $memory_clocks {
-        set buffer [$block findInst clkbuf_memory_$memory_index]
-        incr memory_index
-        if {[dict exists $settled $name]} continue
-        set offset [expr {[clock_pin_latency "$name/clk"] - $mean}]
-        set input [$buffer findITerm A]
-        if {$offset < -20.0 && [dict exists $previous $name]} {
-            set net [dict get $previous $name]
-            $input disconnect
-            $input connect $net
-            dict set settled $name 1
-            incr lifted -1
-            incr moved
-            continue
-        }
-        if {$offset <= 15.0} continue
-        set driver [net_driver [$input getNet]]
-        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-        dict set previous $name [$input getNet]
-        set parent [[[$driver getInst] findITerm A] getNet]
-        $input disconnect
-        $input connect $parent
-        incr lifted
-        incr moved
-    }
-    if {!$moved} break
-}
-estimate_parasitics -placement
-set mean [mean_clock_arrival core_clk slow]
-set offsets [lmap name [dict keys $memory_clocks] { expr {[clock_pin_latency "$name/clk"] - $mean} }]
-puts [format "cts: memory buffers lifted %d times, memories %.1f to %.1f ps from the mean" \
-    $lifted [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+puts [format "cts: %d clock gates raised a level, %d buffers in front of %d clock gates, mean of all registers %.1f ps" \
+    $raised_gates $delayed [llength $groups] $overall]
 
 # port registers
 # Port budgets count from the mean arrival of all registers, and the registers on port paths must lie
 # within 5% of the period of it (35.7 ps) at every corner. Late ones move up to the input of their leaf
-# buffer, and early ones, those moves included, get buffers in front of their clock pin.
+# buffer, and early ones, those moves included, get buffers in front of their clock pin. A move that
+# leaves a register later than before, because the net above has grown too long or too loaded, is taken
+# back.
 proc core_port_registers {} {
     set block [ord::get_db_block]
     set forward {}
@@ -288,18 +211,34 @@ set port_registers [core_port_registers]
 estimate_parasitics -placement
 set offsets [port_register_offsets $port_registers]
 set raised 0
+set raised_from {}
 foreach inst $port_registers offset $offsets {
     if {$offset <= $port_window} continue
     set pin [$inst findITerm CLK]
     set driver [net_driver [$pin getNet]]
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     set parent [[[$driver getInst] findITerm A] getNet]
+    dict set raised_from [$inst getName] [list [$pin getNet] $offset]
     $pin disconnect
     $pin connect $parent
     incr raised
 }
 estimate_parasitics -placement
 set offsets [port_register_offsets $port_registers]
+set returned 0
+foreach inst $port_registers offset $offsets {
+    if {![dict exists $raised_from [$inst getName]]} continue
+    lassign [dict get $raised_from [$inst getName]] net before
+    if {$offset <= $before} continue
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $net
+    incr returned
+}
+if {$returned} {
+    estimate_parasitics -placement
+    set offsets [port_register_offsets $port_registers]
+}
 set padded 0
 foreach inst $port_registers offset $offsets {
     set count [expr {int(round(-$offset / $step))}]
@@ -312,8 +251,8 @@ foreach inst $port_registers offset $offsets {
 }
 estimate_parasitics -placement
 set offsets [port_register_offsets $port_registers]
-puts [format "cts: %d port registers, %d raised a level, %d buffers added, offsets %.1f to %.1f ps" \
-    [llength $port_registers] $raised $padded [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+puts [format "cts: %d port registers, %d raised a level and %d of them back, %d buffers added, offsets %.1f to %.1f ps" \
+    [llength $port_registers] $raised $returned $padded [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 # insertion delay
 # The neighbours balance to 380 ps, so a shorter core tree is delayed at its root by buffers until its

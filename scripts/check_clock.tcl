@@ -1,5 +1,5 @@
 # Core clock tree against its targets: mean insertion delay at the slow corner at most 380 ps and
-# within 20 ps of it, skew at most 60 ps at both corners. Run: openroad -exit scripts/check_clock.tcl with
+# within 20 ps of it, skew at most 60 ps at every corner. Run: openroad -exit scripts/check_clock.tcl with
 # LAYOUT_DEF, and SPEF if the layout is extracted; without SPEF the wires are estimated from the placement.
 # Skew is the spread of latency over the sinks of the tree, registers and memories, midway between early
 # and late. The clock gates' own pins are no sinks: a gate sits early by its own delay and its subtree,
@@ -13,8 +13,8 @@ set memories {fakeram7_128x64 fakeram_256x128 fakeram_256x64}
 foreach macro $memories {
     read_lef $platform/lef/$macro.lef
 }
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
+define_corners slow typical fast
+foreach {corner tag} {slow SS typical TT fast FF} {
     foreach vt {R L SL} {
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
@@ -31,7 +31,7 @@ set clock_tree_built 1
 read_sdc constraints/func.sdc
 source $::env(KIT_DIR)/setRC.tcl
 if {[info exists ::env(SPEF)]} {
-    foreach corner {slow fast} {
+    foreach corner {slow typical fast} {
         read_spef -corner $corner $::env(SPEF)
     }
 } else {
@@ -62,7 +62,7 @@ set failed {}
 set mean [sta::time_sta_ui [dict get $means slow]]
 puts [format "check_clock: core_clk mean insertion %.1f ps at the slow corner over %d registers" $mean [dict size $pins]]
 if {$mean > 380.0 || $mean < 360.0} { lappend failed "insertion [format %.1f $mean] ps outside 360 to 380" }
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
     set times [dict get $sinks $corner]
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
