@@ -169,7 +169,7 @@ equivalence-bad: $(RESULTS)/6_final.odb
 
 # the whole sign-off from a clean build, then the project's own checks; all run before the verdict
 SIGNOFF_ARGS ?=
-OWN_CHECKS := check-floorplan check-rules check-clock xcheck scan-shift equivalence
+OWN_CHECKS := check-floorplan check-rules check-clock xcheck scan-shift equivalence views check-views
 signoff: $(RESULTS)/6_final.gds
 	status=0; \
 	signoff run signoff/ulrx.toml $(SIGNOFF_ARGS) || status=1; \
