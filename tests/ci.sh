@@ -37,8 +37,11 @@ gated() {
 }
 
 signoff_step() {
-    signoff run "$@" 2>&1 | tee "$log/last_signoff.log"
-    ! grep -q '^SIGNOFF \(FAIL\|ERROR\)' "$log/last_signoff.log"
+    local output
+    output=$(mktemp "$log/signoff.XXXXXX")
+    signoff run "$@" 2>&1 | tee "$output"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' "$output"
 }
 
 # reference model
@@ -53,44 +56,50 @@ step unit_datapath make unit-datapath
 step reset_xcheck make xcheck
 step bench_qam256 make bench BENCH_RUNS=qam256
 
+# a step beside the others, collected by name at the end
+declare -A background_jobs
+background() {
+    local name=$1
+    shift
+    rm -f "$log/$name.status"
+    ("$@" > "$log/$name.log" 2>&1; echo $? > "$log/$name.status") &
+    background_jobs[$name]=$!
+}
+
+collect() {
+    local name=$1
+    wait "${background_jobs[$name]}"
+    if [ "$(cat "$log/$name.status" 2>/dev/null)" = 0 ]; then
+        passed=$((passed + 1))
+        echo "$name pass"
+    else
+        failed=$((failed + 1))
+        echo "$name FAIL  ($log/$name.log)"
+        tail -n 15 "$log/$name.log" | sed 's/^/    /'
+    fi
+}
+
 # function checks of the sign-off command, beside the layout flow
-(signoff_step signoff/ulrx.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function \
-    > "$log/signoff_function.log" 2>&1; echo $? > "$log/signoff_function.status") &
-function_job=$!
+background signoff_function signoff_step signoff/ulrx.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out build/signoff/function
 
 # layout flow at full size through detailed routing and the GDS
 step flow make final THREADS=8
+# the clock check reads three corners in a single thread, so it runs beside the rest
+background clock_check make check-clock
 step flow_views make views THREADS=8
 step views_check make check-views THREADS=8
 step flow_report make report
 step flow_gate make gate
 step floorplan_check make check-floorplan
 step rules_check make check-rules
-step clock_check make check-clock
 step scan_shift make scan-shift
 # the equivalence proof runs beside the early sign-off run
-(make equivalence THREADS=4 > "$log/equivalence.log" 2>&1; echo $? > "$log/equivalence.status") &
-equivalence_job=$!
+background equivalence make equivalence THREADS=4
 step early signoff_step signoff/ulrx.toml --early build/flow/results/3_place.def -j 4 --out build/signoff/early
-wait $equivalence_job
-if [ "$(cat "$log/equivalence.status")" = 0 ]; then
-    passed=$((passed + 1))
-    echo "equivalence pass"
-else
-    failed=$((failed + 1))
-    echo "equivalence FAIL  ($log/equivalence.log)"
-    tail -n 15 "$log/equivalence.log" | sed 's/^/    /'
-fi
-
-wait $function_job
-if [ "$(cat "$log/signoff_function.status")" = 0 ]; then
-    passed=$((passed + 1))
-    echo "signoff_function pass"
-else
-    failed=$((failed + 1))
-    echo "signoff_function FAIL  ($log/signoff_function.log)"
-    tail -n 15 "$log/signoff_function.log" | sed 's/^/    /'
-fi
+collect equivalence
+collect clock_check
+collect signoff_function
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
