@@ -1,0 +1,492 @@
+Merapi-ULRX integration
+=======================
+
+Merapi-ULRX is the uplink MMSE-IRC equalizer and soft demapper of the O-RAN
+distributed-unit accelerator, which carries six instances of it. Each instance
+is one flat level, ``ulrx``, in ASAP7, with the core clock of 1.4 GHz at port
+``clk``, the register clock of 100 MHz at port ``apb_pclk`` and 24 SRAM macros.
+Its outline is an L that wraps the accelerator's SRS and PRACH block, which
+takes the northeast corner. The IQ stream from the fronthaul block and the
+channel stream from the channel estimator enter on the west edge, the LLR
+stream to the LDPC decoder leaves on the east edge below the notch, and APB,
+the core reset and the scan ports lie on the south edge. The ports and their
+behaviour are specified in Merapi-ULRX interface, and the design in Merapi-ULRX
+specification.
+
+The figures in this document come from layout runs, and each table names its
+run. They change with every new layout of the block, while the rules and
+targets stay.
+
+Outline
+-------
+
+The outline has been fixed since RTL freeze. Coordinates are in um from the
+southwest corner of the block, as in the routed layout of run route-7:
+
+============================ ================================================
+Item                         Value
+============================ ================================================
+Bounding box                 229.500 x 369.090
+Outline, counter-clockwise   (0, 0), (229.500, 0), (229.500, 221.400),
+                             (149.202, 221.400), (149.202, 369.090),
+                             (0, 369.090)
+Notch (northeast)            80.298 x 147.690, from (149.202, 221.400) to
+                             (229.500, 369.090)
+Area of the L                72,846.9 um2
+Core                         1.08 inside the outline on every edge
+Rows                         site ``asap7sc7p5t``, 0.054 x 0.270
+============================ ================================================
+
+The notch holds no row, cell, wire, pin or supply shape of the block on any
+layer, and is left whole to the SRS and PRACH block. The floorplan blocks it on
+M1 to M9.
+
+Pins
+----
+
+The 765 signal pins lie on the west, east and south edges. The north edge and
+the two edges of the notch have none. Within each group the pins run in
+alphabetical order of port name and then by bit, bit 0 first, from south to
+north on the west and east edges and from west to east on the south edge. The
+abstract view gives the place of every pin. Pin places in the routed layout of
+run route-7:
+
+======= ====== =========================== ===== ====================== ===============
+Edge    Layer  Ports                       Pins  Along the edge (um)    Shape (um)
+======= ====== =========================== ===== ====================== ===============
+West    M6     ``s_iq_*``                  280   y 24.400 to 218.000    0.070 x 0.032
+West    M6     ``clk``                     1     y 226.320              0.070 x 0.032
+West    M4     ``s_ch_*``                  272   y 230.556 to 365.772   0.084 x 0.024
+East    M4     ``m_llr_*``                 88    y 91.692 to 213.612    0.084 x 0.024
+South   M5     ``apb_*``                   90    x 2.172 to 29.868      0.084 x 0.024
+South   M5     ``apb_pclk``, in ``apb_*``  1     x 5.916                0.084 x 0.024
+South   M5     ``apb_presetn``, in         1     x 17.724               0.084 x 0.024
+               ``apb_*``
+South   M5     ``rst_n``                   1     x 198.588              0.084 x 0.024
+South   M5     ``scan_*``                  33    x 198.924 to 209.532   0.084 x 0.024
+======= ====== =========================== ===== ====================== ===============
+
+The shape is given as depth into the block by width along the edge. The IQ pins
+are on M6 because they cross the column of antenna banks, which stands against
+the west edge and blocks M1 to M4. ``clk`` is on M6 too, where the clock trunks
+run, and enters between the two input streams, near the height of the centre
+of the registers. ``VDD`` and ``VSS`` have their pins on M9 (section
+`Supply`_).
+
+Routing over the block
+----------------------
+
+The block routes its signals on M1 to M7. Its supply uses M1, M2, M4, M5, M8 and
+M9, with via stacks through M6 and M7. One track in five on M6 and M7 is
+reserved for the chip's routing over the block. The block has no shape on a
+reserved track, whether wire, via pad, pin or supply, and its router has no
+track there. The chip's signals cross the block on these tracks only.
+
+================ ============ ====================================== =========
+Layer            Direction    Reserved lines (um)                    Lines
+================ ============ ====================================== =========
+M6               horizontal   y = 0.016 + 0.320 k                    1,154
+M7               vertical     x = 0.016 + 0.320 k                    718
+================ ============ ====================================== =========
+
+A reserved line is every fifth track of the kit's grid (pitch 0.064 um, first
+track at 0.016 um), and its keep-out is one wire wide (0.032 um). The lines run
+over the whole L and end where they meet the notch. Over the notch the chip is
+free on every layer. With the kit's track grid at the chip and the block in
+orientation R0, the lines fall on the chip's own M6 and M7 tracks when the
+block's origin lies at a multiple of 0.064 um in both directions.
+
+The rule check of the final layout fails on any shape on a reserved line or in
+the notch. It passed on the routed layout of run route-7, with no shape on a
+reserved line and none in the notch.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are fed at their pins on M9, which are the vertical straps of
+the block's own mesh. The chip's grid connects to these shapes. Pins in the
+routed layout of run route-7:
+
+====== ======= ====== ================== ==================== ====================
+Net    Straps  Width  Centres (um)       Nine westmost        Five eastmost
+====== ======= ====== ================== ==================== ====================
+VDD    14      1.6    x = 9.076 + 16 k   y 1.071 to 368.019   y 1.071 to 220.400
+VSS    14      1.6    x = 5.076 + 16 k   y 1.071 to 368.019   y 1.071 to 220.400
+====== ======= ====== ================== ==================== ====================
+
+The five eastmost straps of each net stop below the notch. The grid below the
+pins, as the grid script builds it (widths and pitches in um, pitches for each
+net):
+
+==================== ========== ========= ============ =============================
+Layer                Direction  Width     Pitch        Use
+==================== ========== ========= ============ =============================
+M1, M2               horizontal 0.018     0.540        Rails on the rows
+M4                   horizontal (macro)   (macro)      The macros' own supply pins
+M5                   vertical   0.12      5.4          Straps, 0.6 apart from the
+                                                       other net's
+M5, antenna banks    vertical   0.12      2.16         Straps over the banks' pins
+M6, M7               (none)     (none)    (none)       Single-cut pillars from M5 to
+                                                       M8 on free tracks
+M8                   horizontal 1.6       16.0         Mesh, 2.4 apart from the
+                                                       other net's
+M8, antenna banks    horizontal 1.0       4.0          Straps across each bank to
+                                                       the M9 strap above
+M9                   vertical   1.6       16.0         Mesh and pins, 2.4 apart from
+                                                       the other net's
+==================== ========== ========= ============ =============================
+
+M6 and M7 carry no straps. A strap that fits between two reserved lines is too
+narrow for a via to M5, and stacks of single cuts on free tracks join M5 to M8
+instead, wherever an M5 strap crosses an M8 strap of its net. No supply shape
+lies on a reserved line or in the notch.
+
+Static drop
+-----------
+
+The specification allows a static drop of 3% of the supply on each rail, with
+no split between the block and the chip. Sign-off measures the block's own drop
+from ideal sources at its 14 M9 pin shapes of each net, at the typical corner
+(0.70 V) with the power of the workload. The chip's grid, from its supply to
+the block's M9 pins, has the rest of the 3%. Figures from the whole sign-off
+run on route-7:
+
+====== ============ ================================ ============================
+Rail   Block drop   Worst point (um)                 Left to the chip's grid
+====== ============ ================================ ============================
+VDD    1.67%        clock leaf buffer at             1.33% (9.3 mV)
+       (11.7 mV)    (70.875, 14.310)
+VSS    1.41%        weight-store read register at    1.59% (11.1 mV)
+       (9.9 mV)     (79.785, 13.500)
+====== ============ ================================ ============================
+
+Both worst points lie near the south edge, in the pin channel between the
+second and third macros of the weight store's south row. The drop rests on the
+estimated macro power of section `Power`_ and is an estimate too.
+
+Power
+-----
+
+Power is that of the workload run of the testbench (all three carriers at 4
+layers, sustained) at the typical corner, with ``clk`` at 714 ps, ``apb_pclk``
+at 10 ns and extracted parasitics. The activity comes from a simulation without
+cell delays, and glitch power is left out. Figures from the whole sign-off run
+on route-7:
+
+================================ ==========
+Part                             Power
+================================ ==========
+Macros (24)                      135.5 mW
+Combinational cells              22.9 mW
+Sequential cells                 17.1 mW
+Clock network                    6.8 mW
+Total                            182.4 mW
+Leakage, included above          3.3 mW
+Current of the total at 0.70 V   261 mA
+================================ ==========
+
+Sign-off takes each macro's power from its view and adds the specification's
+estimate for that macro. The macro figure above includes these estimates and
+is itself an estimate:
+
+=================== ===== ================== =========== =====================
+Macro               Count Use                Estimate    Estimate, all
+=================== ===== ================== =========== =====================
+fakeram_256x128     14    Weight store       2.2 mW      30.8 mW
+fakeram_256x64      2     SINR store         1.4 mW      2.8 mW
+fakeram7_128x64     8     Antenna buffer     1.0 mW      8.0 mW
+All macros          24                                   41.6 mW
+=================== ===== ================== =========== =====================
+
+Clocks
+------
+
+``clk`` feeds the core tree (``core_clk``) and ``apb_pclk`` the register tree
+(``apb_clk``). The two clocks are asynchronous and the block synchronizes every
+signal between them, and the chip need not relate them. The configuration
+transfer relies on three core cycles being far shorter than one APB period, and
+``apb_pclk`` must not run faster than the 100 MHz signed off.
+
+The specification asks of the core tree an insertion delay of 360 to 380 ps at
+the slow corner, to balance with the neighbouring blocks, and a skew of at most
+60 ps at every corner. The registers on port paths must lie within 5% of the
+period (35.7 ps) of the registers' mean arrival. Insertion delay counts from
+the ``clk`` pin. Figures of run route-7, from the project's clock check on the
+layout program's extraction, from the whole sign-off run on its own
+extraction, and from the run record "Memories on the register tree":
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Measured by
+   * - ``core_clk`` mean insertion, registers
+     - 373.2 ps
+     -
+     -
+     - clock check
+   * - ``core_clk`` mean insertion, registers
+     - 375.9 ps
+     - 278.9 ps
+     - 223.7 ps
+     - sign-off
+   * - ``core_clk`` skew, registers and memories
+     - 50.4 ps
+     -
+     - 41.1 ps
+     - clock check
+   * - ``core_clk`` arrival at the memories' clock pins
+     - 353 to 400 ps
+     -
+     -
+     - run record
+   * - ``core_clk`` port registers from the mean (1,099 registers, at most
+       35.7 ps)
+     - 18.2 ps
+     - 16.3 ps
+     - 18.7 ps
+     - sign-off
+   * - ``apb_clk`` mean insertion, registers
+     - 203.0 ps
+     - 153.7 ps
+     - 125.0 ps
+     - sign-off
+   * - ``apb_clk`` port registers from the mean (477 registers, at most
+       500 ps)
+     - 3.1 ps
+     - 6.0 ps
+     - 7.4 ps
+     - sign-off
+   * - Clock slew at the clock pins, worst (at most 60 ps)
+     -
+     - 32.9 ps
+     -
+     - sign-off
+
+A blank field was not measured. The memories' clock pins hang on the register
+tree, each through a buffer beside its pin. The chip balances its neighbours to
+the mean insertion of the registers, which is also the point that the port
+budgets count from.
+
+Port budgets
+------------
+
+Each interface has a budget outside the block: the input delay before the block
+takes an input, and the output delay after the block gives an output. The
+budgets count from the mean clock arrival at the block's registers. The block's
+constraints set each delay against the clock pin of the register nearest that
+mean at every corner (a reference pin), and a budget therefore rides on the
+block's own insertion delay. An IQ input may arrive at its pin as late as
+285 ps after the clock edge reaches the block's registers on average, and the
+chip's path from an LLR pin to its capturing register may take 285 ps from the
+same point. The minimum delay of every port is 0. The block meets hold for an
+input that changes right at the mean arrival and for an output that is
+captured right at it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 16 16 22
+
+   * - Ports
+     - Mode
+     - Input delay
+     - Output delay
+     - Clock
+   * - ``s_iq_*``
+     - func
+     - 285 ps
+     - 285 ps
+     - ``core_clk``
+   * - ``s_ch_*``
+     - func
+     - 355 ps
+     - 355 ps
+     - ``core_clk``
+   * - ``m_llr_*``
+     - func
+     - 285 ps
+     - 285 ps
+     - ``core_clk``
+   * - ``apb_*``
+     - func
+     - 5 ns
+     - 5 ns
+     - ``apb_clk``
+   * - ``scan_en``, ``scan_in`` and ``scan_out`` of chains 0 to 14
+     - func
+     - 285 ps
+     - 285 ps
+     - ``core_clk``
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - func
+     - 285 ps
+     - 285 ps
+     - ``apb_clk``
+   * - every port
+     - shift
+     - 3 ns
+     - 3 ns
+     - its clock
+
+The block is timed with every input driven by ``BUFx2_ASAP7_75t_R`` and every
+output loaded with 10 fF. The chip drives each input at least that strongly and
+loads each output no more. Both clocks have an uncertainty of 21 ps for setup
+and 8 ps for hold. The resets carry no budget. The block bounds its own wire
+from ``rst_n`` to the first flop of its synchronizer by one core period
+(714 ps), and from ``apb_presetn`` by one APB period (10 ns).
+
+On these budgets the whole sign-off run on route-7 gave:
+
+==================== ============ ============ ============
+Slack                SS           TT           FF
+==================== ============ ============ ============
+Setup, func          +6.0 ps      +89.2 ps     +132.8 ps
+Hold, func           +30.4 ps     +17.7 ps     +8.3 ps
+Setup, shift         +241.9 ps    +370.1 ps    +441.6 ps
+Hold, shift          +30.4 ps     +17.7 ps     +8.3 ps
+==================== ============ ============ ============
+
+The worst setup path at SS runs from ``s_ch_tvalid`` to the ready register of
+the channel input. The channel stream's budget is the one that the block holds
+with the least margin.
+
+Resets and bring-up
+-------------------
+
+Both resets are active low and asynchronous at the pins, and each is sampled by
+a two-flop synchronizer in its own domain. Each must stay low for at least three
+edges of its own clock while that clock runs. The reset pins need no timing
+relation to either clock. The outcome of each reset alone at the ports is
+stated in Merapi-ULRX interface, section "Reset of one domain alone", and its
+cause in Merapi-ULRX specification, section "Resets". What the chip must do:
+
+======================= =======================================================
+Event                   Chip
+======================= =======================================================
+Power-up                Run both clocks, hold ``rst_n`` and ``apb_presetn`` low
+                        together, and reset the fronthaul block and the channel
+                        estimator with them. When the APB domain has been in
+                        reset during the core reset, the block takes the first
+                        channel beat as the start of a whole slot.
+``rst_n`` alone         The upstream blocks may run on. The ports follow
+                        ``rst_n`` three core clock edges late, and a beat that
+                        moves in those cycles is lost with the traffic in
+                        flight. The core reloads the configuration that
+                        software last applied, without software action, and
+                        takes up traffic at the next slot boundary. The first
+                        LLRs after it start a slot.
+``apb_presetn`` alone   The core keeps running on its committed configuration.
+                        The registers return to their reset values and the
+                        applied set is marked not valid. Software writes and
+                        applies the configuration again before any later core
+                        reset, because until it does a core reset leaves both
+                        input streams held.
+Both in mid-traffic     Reset the upstream blocks too, or follow with
+                        ``rst_n`` alone. With the upstream blocks running on,
+                        the block takes up traffic at the wrong beat and frames
+                        bundles wrongly until the next core reset alone.
+======================= =======================================================
+
+The order of bring-up after power-up:
+
+1. Release ``rst_n`` and ``apb_presetn``. ``apb_pready`` stays low while the APB
+   domain is in reset, and an access in the first cycle after the release is
+   held with wait states and then served.
+2. Software writes ``SLOT_CFG`` and, for each carrier, ``CARRIER_CFG``,
+   ``BUNDLE_MAP``, ``CB_MAP``, ``CB_LEN_SHORT`` and ``CB_LEN_LONG``.
+3. Software writes 1 to ``CTRL.APPLY`` and waits until ``CTRL.APPLY`` reads 0
+   and ``STATUS[1]`` reads 1. Until then ``s_iq_tready`` and ``s_ch_tready``
+   are low (Merapi-ULRX interface, section "Configuration transfer").
+4. The channel estimator and the fronthaul block start. A configuration binds
+   to the next slot whose first channel beat the core accepts, and a new set
+   must be applied before the channel beats of the slot that should use it.
+
+``scan_en`` is held at 0 in functional operation.
+
+Scan
+----
+
+The block has full scan in 16 chains. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]`` and shifts with ``scan_en`` at 1, which also opens every clock
+gate. Chains 0 to 14 hold the ``core_clk`` flops and shift on ``clk``. Chain 15
+holds the ``apb_clk`` flops and shifts on ``apb_pclk``, and no chain crosses a
+clock domain. Both clocks shift at 100 MHz (10 ns) in the shift mode, with the
+port budgets of 3 ns and the slacks of section `Port budgets`_. The scan flop
+has only an inverting output. Each stage inverts, and a chain of odd length
+inverts from end to end. The chains are stitched by location in each layout,
+and the order of flops in a chain is that of the netlist of the same layout.
+Chains of the routed layout of run route-7:
+
+=========== ============== ============== ======================
+Chains      Clock pin      Flops a chain  End to end
+=========== ============== ============== ======================
+0 to 5      ``clk``        1,261          inverting
+6 to 14     ``clk``        1,260          non-inverting
+15          ``apb_pclk``   485            inverting
+All 16                     19,391 in all
+=========== ============== ============== ======================
+
+The shift simulation of the routed netlist of run route-7 passed all 16
+chains. It runs in two states and does not see an unknown value on
+``scan_out``, and capture is not simulated.
+
+Views
+-----
+
+``make views`` writes the views of the routed block into ``build/views``. Each
+Liberty view is written in a session with its own corner alone loaded. With
+several corners loaded, the fast view would take the slow corner's
+clock-to-output and hide hold failures at the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 22 40
+
+   * - View
+     - Corner
+     - Serves
+   * - ``ulrx.gds``, merged with the macros' layouts
+     - (all)
+     - Chip assembly, DRC and LVS
+   * - ``ulrx.lef``, abstract
+     - (all)
+     - Chip floorplan and routing
+   * - ``ulrx.v``, netlist without physical-only cells
+     - (all)
+     - Chip timing, simulation and equivalence
+   * - ``ulrx_physical.v``, netlist with taps, fillers and decaps
+     - (all)
+     - Chip LVS
+   * - ``ulrx_slow.lib``
+     - SS, 0.63 V, 100 C
+     - Setup
+   * - ``ulrx_typical.lib``
+     - TT, 0.70 V, 25 C
+     - Power
+   * - ``ulrx_fast.lib``
+     - FF, 0.77 V, 0 C
+     - Hold
+   * - ``ulrx_slow.spef``, ``ulrx_typical.spef``, ``ulrx_fast.spef``
+     - one each
+     - Flat timing of the chip with ``ulrx.v``
+   * - ``ulrx_func.sdc``, ``ulrx_shift.sdc``
+     - func, shift
+     - The block's clocks, budgets and exceptions, each file reading no other
+
+Limits of the timing views
+--------------------------
+
+The three SRAM macros have typical views only, and their arcs are used at every
+corner with a derate of 10% in place of the 5% of the cells. Figures on paths
+into and out of the memories, in the block's sign-off and in the Liberty views,
+are therefore estimates.
+
+The views come from the routed block alone, with the port drivers and loads of
+section `Port budgets`_ in place of the chip's neighbours. In flat timing at the
+chip, hold inside the block can read 4 to 6 ps worse than in the block alone.
+The block's worst hold slack is at FF (section `Port budgets`_), and that
+margin must cover the difference.

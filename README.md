@@ -120,7 +120,7 @@ result and is never committed.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification (`plan.rst`), interface (`interface.rst`), numeric formats, design review |
+| `doc/` | Specification (`plan.rst`), interface (`interface.rst`), numeric formats, design review, integration notes (`integration.rst`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | Top-level testbench, macro models, unit benches, generated test cases |
 | `model/` | Bit-exact reference model, accuracy measurement, case generator |
