@@ -38,7 +38,11 @@ foreach corner {slow fast} {
 # pin the register nearest that mean at both corners. It is taken among registers that no clock gate
 # drives: with scan_en held at 1 OpenSTA passes no edge through a gate, and the shift view would lose it.
 proc behind_gate {inst_name} {
-    set iterm [[[ord::get_db_block] findInst $inst_name] findITerm CLK]
+    # the timer drops the escapes of bus brackets that the database keeps
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]] }
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} { return 1 }
+    set iterm [$inst findITerm CLK]
     while {[llength [[$iterm getNet] getBTerms]] == 0} {
         set driver ""
         foreach candidate [[$iterm getNet] getITerms] {
