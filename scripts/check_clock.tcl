@@ -67,8 +67,8 @@ foreach corner {slow typical fast} {
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
     set skew [expr {$high - $low}]
-    puts [format "check_clock: %s corner, %d registers and %d memories from %.1f to %.1f ps, skew %.1f ps" \
-        $corner [dict size $pins] $memory_pins $low $high $skew]
+    puts [format "check_clock: %s corner, mean %.1f ps, %d registers and %d memories from %.1f to %.1f ps, skew %.1f ps" \
+        $corner [sta::time_sta_ui [dict get $means $corner]] [dict size $pins] $memory_pins $low $high $skew]
     if {$skew > 60.0} { lappend failed "skew [format %.1f $skew] ps above 60 at the $corner corner" }
 }
 if {$memory_pins != [llength $memory_cells]} {
