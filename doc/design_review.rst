@@ -9,10 +9,17 @@ it. Twelve findings (DR-01 to DR-12) changed the plan, and three further cases
 found by reading the plan afterwards (R-13 to R-15) changed the specification.
 The changed plan was then reviewed again by the same method, against the
 requirements and the specification alone, and its thirteen findings are N-01 to
-N-13. No requirement was eased.
+N-13. The specification was then changed again (an LLR credit of 14 beats with
+an assertion on it, a defined value for every array read, and the memories left
+on the clock tree as sinks) and reviewed by the same method against the
+requirements and the changed specification alone. Its twelve findings are C-01
+to C-12. No requirement was eased.
 
 The table lists each finding with its failing case, its severity, the fix and
-the test or run that covers it. Status gives the result of that test or run,
+the test or run that covers it. Status gives the result of that test or run on
+the release layout (route-8, built from the RTL of commit 332c18d), and names
+the run. The release run is the sign-off of that layout, which rebuilt it from a
+fresh clone and ran the sign-off command and the project's checks. Status reads
 "specified" where the fix is written in the specification (Merapi-ULRX
 specification and Merapi-ULRX interface) and no run has tested it yet, and
 "open" where the fix is not built or a run missed it.
@@ -39,7 +46,7 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        traffic is taken up at the next whole slot.
      - Bench run core_reset: reset in mid-traffic, a transfer offered in the
        first cycle after it, and the next whole slot compared with the model
-     - passed: bench run core_reset
+     - passed: bench run core_reset (release run)
    * - DR-02
      - Clock gates inferred by synthesis have their test enable tied low. In
        the shift mode their enables come from flops that are shifting random
@@ -49,7 +56,9 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        with ``scan_en`` on its test enable. Synthesis infers none.
      - Scan shift simulation of all 16 chains on the routed netlist, and the
        CI scan check of the ICG test enables
-     - passed: 147 gates have scan_en on their test enable (check_floorplan, run route-7); the shift simulation passes all 16 chains (route-7)
+     - passed: 147 gates have scan_en on their test enable (floorplan
+       check, route-8), and the shift simulation passes all 16 chains (release
+       run)
    * - DR-03
      - The first pipeline met the latency bound with margin only at 256QAM.
        With QPSK a beat fills three layer cycles after the RE's first layer,
@@ -63,7 +72,8 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        so the pipeline is 11 cycles and the worst case 14.
      - RE latency assertion in ``ulrx_llr_out`` in every run, and bench
        run mods (QPSK at 1 and 4 layers)
-     - passed: latency assertion, at most 14 cycles (15 with a pair-3 stall) in every run
+     - passed: latency assertion, at most 14 cycles (15 with a pair-3
+       stall) in every bench run, and bench run mods (release run)
    * - DR-04
      - One configuration copy at the slot boundary changes data in flight. If
        carrier 2 goes from 64QAM to 256QAM between back-to-back slots while
@@ -74,7 +84,7 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        count travel with each RE in the sideband.
      - Bench runs cfgchange (change between back-to-back slots under LLR
        backpressure) and backpressure
-     - passed: bench run cfgchange
+     - passed: bench runs cfgchange and backpressure (release run)
    * - DR-05
      - An APB reset while APPLY is pending can commit defaults or a mix of old
        and new bits. The registers and the request change on one ``apb_clk``
@@ -85,7 +95,8 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        is still high three core cycles later.
      - Bench run apb_reset: ``apb_presetn`` with APPLY pending, and the core
        checked to keep its committed set
-     - passed: bench run apb_reset and the configuration unit bench
+     - passed: bench run apb_reset (release run) and the configuration
+       unit bench
    * - DR-06
      - A synchronous reset does nothing behind a closed clock gate. The
        decompressor holds a beat with its gate closed, the core reset brings
@@ -94,7 +105,7 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
      - medium
      - The synchronized reset forces the enable of every clock gate.
      - Bench run core_reset, with each unit's gate closed and a beat held
-     - passed: bench run core_stall
+     - passed: bench runs core_reset and core_stall (release run)
    * - DR-07
      - No input carries the code-block sizes, so the code-block markers on
        ``m_llr_tuser`` cannot be computed. They need the code-block count and
@@ -104,7 +115,7 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        give them, applied with the slot's configuration set.
      - Bench run codeblocks: several code blocks of both lengths in one slot,
        every marker compared with the model
-     - passed: bench run codeblocks
+     - passed: bench run codeblocks (release run)
    * - DR-08
      - With the read winning on pair 3 of the weight store, the engine's writes
        wait while the equalizer reads 32 bundles of carrier 0 from that pair,
@@ -116,7 +127,8 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
      - Bench run pair3 (bundle numbers that reach pair 3 from both halves),
        and the assertion in ``ulrx_weight_engine`` that each bundle's weights
        are written within 480 cycles
-     - passed: bench run pair3 and the 480-cycle assertion (449 cycles)
+     - passed: bench run pair3 and the 480-cycle assertion in every run
+       (release run)
    * - DR-09
      - Lanes and combiner placed in one band between the two weight-store rows
        fill about 65% of it, while the north arm is at about 28%.
@@ -125,7 +137,8 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        the partial sums of the two lane halves meet in the east strip.
      - Placement at the first floorplan, with the utilization of each region
        from the project's script
-     - passed: regions at 44.2, 23.3, 38.7 and 28.4% (run route-7)
+     - passed: north arm 43.5%, west column 29.1%, south centre 37.2%
+       and east strip 27.7% (route-8)
    * - DR-10
      - A clock tree fed from a pin on the south edge reaches the north arm in
        about 395 to 425 ps at SS, with two gating levels and RVT buffers, above
@@ -137,7 +150,8 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        becomes 380 ps at most and no more than 20 ps below it.
      - Clock tree run with the project's skew and insertion script at every
        corner
-     - passed: insertion 373.2 ps, skew 50.4 ps slow and 41.1 ps fast (run route-7)
+     - passed: mean insertion 361.8 ps and skew 39.5 ps at SS, skew
+       24.0 ps at TT and 23.6 ps at FF (route-8)
    * - DR-11
      - A budget of 30,000 cells for the weight engine did not cover four
        complex MAC units, the matrix registers and operand muxes that select
@@ -147,7 +161,7 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
      - The engine's registers are banked by the MAC unit that reads them, its
        budget is 35,000 cells, and it is synthesized first.
      - First synthesis, with cells reported by unit against the plan
-     - open: engine 57,780 cells against 35,000; design 106,615 (route-7)
+     - open: engine 53,957 cells against 35,000, design 105,196 (route-8)
    * - DR-12
      - The fallback of 4 lanes serves one carrier, not three (two carriers
        need 183.5 M RE/s against 175), misses the latency bound, and splits the
@@ -156,7 +170,8 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
      - ``NUM_LANES`` is 8. A size off the plan corrects the planned size, not
        the lane count.
      - First synthesis at 8 lanes, and bench run workload for the throughput
-     - passed: NUM_LANES is 8, and the planned size was corrected
+     - passed: NUM_LANES is 8 (route-8), and bench run workload gives
+       350.1 M RE/s (release run)
    * - R-13
      - After a core reset alone, IQ could stay paired with weights two slots
        old, because slot parity cannot tell slot n from slot n+2. If the IQ of
@@ -169,7 +184,7 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        (Merapi-ULRX interface, section "Reset of one domain alone").
      - Bench run core_reset, with the IQ of the first slot after the reset
        offered before its weights
-     - passed: bench run core_reset
+     - passed: bench run core_reset (release run)
    * - R-14
      - Each of a bundle's four weight-row writes that meets a read on pair 3
        stalls the read issue, so one RE could be stalled up to four times and
@@ -179,7 +194,8 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        RE meets at most one stall and the worst latency is 15 cycles.
      - Bench run pair3, with the RE latency assertion in ``ulrx_llr_out``
        and the 480-cycle assertion in ``ulrx_weight_engine``
-     - passed: pair3 run, latency assertion and write-spacing assertion
+     - passed: bench run pair3, with the latency and 480-cycle
+       assertions (release run)
    * - R-15
      - After a core reset alone, reloading the registers as they stand could
        run the core on a working set that software never applied, and traffic
@@ -190,7 +206,7 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        (``STATUS[1]``).
      - Bench run core_reset, with the working set changed and not applied
        before the reset, and bench run registers for ``STATUS``
-     - passed: bench run core_reset with the working set changed
+     - passed: bench runs core_reset and registers (release run)
    * - N-01
      - After a core reset, IQ of slot numbers S to S-3 was to be discarded.
        Under a DDDSU TDD pattern the uplink slot numbers step by 5 (4, 1, 6,
@@ -202,7 +218,7 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        accepted once the matching half is complete, discarded when the number
        differs. No window of slot numbers is used.
      - Bench run core_reset, and the skipped-slot pattern of the cases
-     - specified; bench run core_reset
+     - passed: bench run core_reset (release run)
    * - N-02
      - Y and Ginv with 12 fractional bits keep only about 16 LSBs of 1/G at
        24 dB, so the weights lose 3 dB of SINR at noise variance 0.01 and far
@@ -212,7 +228,8 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        then shows the estimate error 40 dB below the noise.
      - python3 model/accuracy.py, and the engine's unit bench against the
        model
-     - passed: python3 model/accuracy.py and the engine unit bench
+     - passed: python3 model/accuracy.py in CI, and the engine unit
+       bench on the release RTL
    * - N-03
      - At a matched-filter SINR above about 33 dB, G saturates at 2047 and
        the unbiased weights take a wrong gain (2.4 at noise variance 0.001).
@@ -220,7 +237,8 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
      - The LDL of R floors D at 16 (noise variance 0.004), which caps the
        matched-filter SINR so that G stays inside its range.
      - python3 model/accuracy.py --noise 0.01 0.05
-     - passed: engine unit bench with weak-covariance bundles
+     - passed: python3 model/accuracy.py in CI, and the engine unit
+       bench on the release RTL
    * - N-04
      - R with 12 fractional bits cannot hold the noise of weak signals: at
        signal rms 1/64 and 20 dB SNR the R diagonal rounds to 0 and the SINR
@@ -241,7 +259,8 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        is committed, one that did not is cancelled.
      - Bench run apb_reset with APPLY pending; unit bench of the
        configuration units
-     - passed: configuration unit bench
+     - passed: bench run apb_reset (release run) and the configuration
+       unit bench
    * - N-06
      - After an APB reset, a core reset reloaded the default applied set,
        with every carrier disabled, which software never applied.
@@ -249,7 +268,8 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
      - An applied-valid flag, cleared by the APB reset and set by APPLY,
        gates the reload. STATUS[2] reads it.
      - Unit bench of the configuration units; bench run apb_reset
-     - passed: configuration unit bench and bench run registers
+     - passed: bench runs apb_reset and registers (release run), and the
+       configuration unit bench
    * - N-07
      - A software APPLY that meets the reload after a core reset had no
        stated outcome and could be lost.
@@ -257,7 +277,8 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
      - The reload makes APPLY read 1, so the write is refused with
        apb_pslverr and software repeats it.
      - Unit bench of the configuration units
-     - passed: configuration unit bench and bench run registers
+     - passed: bench run registers (release run) and the configuration
+       unit bench
    * - N-08
      - Software cannot choose the slot that a configuration applies to. A set
        applied during slot 9's air time binds to slot 9 if its channel beats
@@ -276,7 +297,8 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
      - apb_pready is low while the APB domain is in reset, so such an access
        completes after wait states.
      - Unit bench of the configuration units; bench run apb_reset
-     - passed: configuration unit bench and bench run registers
+     - passed: bench runs apb_reset and registers (release run), and the
+       configuration unit bench
    * - N-10
      - The LLR scale 2a^2 SINR is half the exact max-log value.
      - low
@@ -291,15 +313,16 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
      - low
      - The clamp is removed and the range stated.
      - python3 model/test_model.py; the engine's unit bench
-     - passed: the reciprocal bench over every input
+     - passed: python3 model/test_model.py in CI, and the engine unit
+       bench on the release RTL
    * - N-12
      - The latency bound counts to the first LLR of an RE. Its last LLR can
        share a beat with the next RE and leave up to 16 cycles after the
        read.
      - low
      - The interface states that the bound is on the first LLR.
-     - RE latency assertion in ulrx_eq_control
-     - passed: latency assertion
+     - RE latency assertion in ``ulrx_llr_out``
+     - passed: latency assertion in every bench run (release run)
    * - N-13
      - The 280 IQ pins on M4 on the west edge's south part face the antenna
        banks, which stand flush against that edge and block M1 to M4.
@@ -308,7 +331,142 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        off the edge by a channel. Settled in the floorplan script.
      - Floorplan check of pin ranges against the macros; global-route
        congestion
-     - open
+     - passed: IQ pins on M6 on the west edge, over the antenna banks,
+       held by the floorplan check, with no overflow in global route
+       (route-8)
+   * - C-01
+     - The pipeline table and the credit round trip count the same beat one
+       cycle apart. If the round trip is counted right, QPSK with a pair-3
+       stall takes 16 cycles against the bound of 15. The worst case has
+       carrier 2 at QPSK and 4 layers on bundles 54 to 68 of half 0 while the
+       engine writes bundles 0 to 31 of carrier 0 in half 1.
+     - high
+     - The specification gives, for each row of the pipeline table, the edge
+       that loads it, and both counts are taken again from that one table.
+     - RE latency assertion in every bench run, and the record "Full-rate
+       256QAM run and the LLR credit" (round trip measured at 14 cycles)
+     - open: the latency assertion holds at 15 cycles or less in every run,
+       but the pipeline table is not yet restated edge by edge, and the worst
+       case named is not a directed run
+   * - C-02
+     - The interface (section "Throughput and latency") lets the last LLR of
+       an RE leave at most two cycles after its first. At 256QAM and 4 layers
+       the gap is three cycles, and four with a pair-3 stall.
+     - low
+     - The interface states three cycles, and one more with a pair-3 stall.
+     - None yet. Bench run mods can measure the gap from first to last LLR.
+     - specified: the interface now states three cycles, and one more with a
+       pair-3 stall; no run measures the gap yet
+   * - C-03
+     - The credit assertion might never be armed if the loop were 15 cycles
+       long, because the LLR FIFO is never empty for 16 cycles in a row. The
+       output would then fall to 326.7 M RE/s, which still passes the load of
+       275 M RE/s.
+     - low
+     - The specification states when the assertion is armed, and a run holds
+       256QAM and 4 layers on every carrier. A mutant that adds one register
+       to the credit return must fail that run.
+     - Bench run qam256, which fails when 256QAM at 4 layers runs slower than
+       4 cycles an RE
+     - passed: bench run qam256 (350.1 M RE/s); on a 13-beat copy it fails
+       at 325.1
+   * - C-04
+     - The documents disagree on the module that holds the latency assertion
+       (``ulrx_llr_out``, or ``ulrx_eq_control`` in the section "Targets"), on
+       the number of design assertions (two or three) and on the planned
+       latency (14 or 15 cycles).
+     - low
+     - Every document names ``ulrx_llr_out``, counts three assertions and plans
+       15 cycles.
+     - None needed
+     - specified: the specification now names ``ulrx_llr_out``, three
+       assertions and 15 cycles planned with a pair-3 stall
+   * - C-05
+     - A bundle map with FIRST at 68 and COUNT at 60 fits its fields but breaks
+       the limit of 69 on their sum. The engine then writes row 1063 of half 1
+       while half 1 is read for the previous slot, and row 1959 (pair 7) for a
+       slot in half 1, and SINR address 265 overflows its 8 bits. The output
+       of a valid slot changes.
+     - medium
+     - COUNT is clamped to 69 minus FIRST at commit, or APPLY is refused with
+       ``apb_pslverr``. A read of pair 7 is defined as zero.
+     - None yet. Bench run cfgchange can apply this map to slot n+1 while slot
+       n is equalized.
+     - open: not built; the bundle map is not clamped at commit
+   * - C-06
+     - Port budgets counted from the block's mean clock arrival hide the gap
+       to the 380 ps of the neighbouring trees. A 360 ps tree leaves 20 ps
+       unseen on the input paths, and 80 ps if 360 ps were the latest
+       arrival.
+     - medium
+     - Insertion delay is defined as the mean arrival, port delays are given
+       against 380 ps, and minimum port delays are stated.
+     - Clock check, and the port budgets of sign-off timing
+     - open: the specification now defines insertion delay as the mean
+       arrival, but the port budgets still count from it, as the sign-off
+       definition does; the mean insertion is 361.8 ps (route-8), inside the
+       window
+   * - C-07
+     - The specification's table places the scan ports on ``core_clk`` in the
+       functional mode, but ``scan_in[15]`` and ``scan_out[15]`` belong to
+       chain 15, which runs on ``apb_clk``.
+     - medium
+     - These two ports are constrained on ``apb_clk``.
+     - Constraints and sign-off timing
+     - passed: the constraints already put chain 15's scan ports on apb_clk,
+       and the specification's table now says so
+   * - C-08
+     - The specification's table for the functional mode has no constraint on
+       ``rst_n``.
+     - low
+     - The table gives one, either a cut at the synchronizer's first flop with
+       a written reason or an input delay.
+     - Constraints and sign-off timing
+     - passed: the constraints bound rst_n by one core period from the pin
+       with a written reason, and the specification now states it
+   * - C-09
+     - The specification gives the weight-store row as 162.4 um wide, but
+       7 x 16.72 + 4 x 14.04 + 3 x 1.08 is 176.44 um. The east strip would
+       then be 13.46 um wide (15.80 um on the frozen die), less than the
+       16.72 um of a SINR memory.
+     - medium
+     - The row width is recounted and the width of the east strip stated.
+     - Floorplan check, and the placement and macro checks of sign-off
+     - passed on the layout (route-8): the row has three pin channels besides
+       the bank channel, so 162.4 um holds, and the SINR memories stand
+       legally in an east strip of about 32 um; the specification now says so
+   * - C-10
+     - The specification says that cells, taps and macros need about
+       48,600 um2 at 58% utilization, but 58% of the frozen L-shaped core
+       (71,558 um2) is 41,504 um2.
+     - low
+     - The figure is corrected.
+     - Floorplan check (starting utilization)
+     - specified: the specification now gives 41,500 um2; the floorplan check
+       reports 58.0% (route-8)
+   * - C-11
+     - After ``rst_n`` falls, the synchronized reset is asserted after edge e2
+       and the traffic flops clear at e3. The registered ``s_iq_tready`` and
+       ``s_ch_tready`` fall only at e3, so a beat can be accepted at e3 into
+       logic that e3 clears, although the requirements allow no port to
+       accept a transfer while the logic behind it is in reset.
+       ``m_llr_tvalid`` likewise stays high in the cycle before e3.
+     - medium
+     - ``s_iq_tready``, ``s_ch_tready`` and ``m_llr_tvalid`` are gated with the
+       synchronized reset.
+     - None yet. Bench run core_reset can hold tvalid high on both input
+       streams across the fall of ``rst_n`` and check that no handshake
+       completes at the edge that clears the traffic state.
+     - open: listed in the pending list of sign-off; the fix needs an RTL
+       change and a new layout
+   * - C-12
+     - The specification (section "Resets") says that a transfer interrupted
+       by an APB reset is not committed, while the interface says that a
+       request that reached the core is committed.
+     - low
+     - Section "Resets" is reworded to agree with the interface.
+     - None needed
+     - specified: section "Resets" now agrees with the interface
 
 The review also worked through these parts of the plan and found no fault in
 them: the macro area (23,956 um2), the pin counts of each edge, the memory

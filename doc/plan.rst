@@ -535,7 +535,9 @@ Every clock in both modes has an uncertainty of 21 ps for setup and 8 ps for
 hold. The slow corner is SS at 0.63 V and 100 C. Signoff applies 5% OCV to the
 cells and 10% to the three macros, whose views are typical only. The core clock
 tree must hold skew within 60 ps and reach an insertion delay of at most 380 ps
-at SS, and no less than 360 ps, to balance with the neighbouring blocks. A tree
+at SS, and no less than 360 ps, to balance with the neighbouring blocks. The
+insertion delay is the mean clock arrival at the registers, the point from
+which the port budgets count. A tree
 that comes out shorter is delayed at its root. The memories' clock pins stay
 on the tree as sinks of the tree builder, which clocks them within the spread
 of the registers, and a memory that comes out early gets delay buffers in
@@ -554,9 +556,14 @@ Ports                        Mode    Input and output Clock
 ``s_ch_*``                   func    355 ps           core_clk
 ``m_llr_*``                  func    285 ps           core_clk
 ``apb_*``                    func    5 ns             apb_clk
-``scan_*``                   func    285 ps           core_clk
+``scan_en``, chains 0 to 14  func    285 ps           core_clk
+``scan_*`` of chain 15       func    285 ps           apb_clk
 every port                   shift   3 ns             its clock
 ============================ ======= ================ ==================
+
+The resets ``rst_n`` and ``apb_presetn`` are asynchronous at the pins and reach
+only the first flop of their synchronizers. Each is bounded by one period of
+its own clock (714 ps and 10 ns) from the pin, and has no hold relation.
 
 The channel stream's input delay is the larger one because the channel
 estimator is further away than the fronthaul block, so less of the period is
@@ -609,9 +616,10 @@ the way traffic is taken up again, are stated in Merapi-ULRX interface, section
   reason, so that a reload never gives the core a set that software did not
   apply.
 * An APB reset returns the registers and the applied set to their reset values
-  and cancels a pending transfer. The core keeps running on its committed set.
-  A transfer that the APB reset interrupts is not committed (section
-  `Configuration transfer`_).
+  and cancels a pending transfer whose request has not yet reached the core.
+  A request that has reached the core is committed, because the core copies
+  the set within a few core cycles (section `Configuration transfer`_). The core
+  keeps running on its committed set.
 
 ======================
 Configuration transfer
@@ -726,7 +734,8 @@ Area of the L                73,186 um2       85,100 - 11,914, with about 2,600 
 The first synthesis replaced the cell estimate, and the outline was fixed at
 RTL freeze from the synthesis of the frozen RTL (105,280 cells). With every
 flop replaced by its scan twin and with the taps and endcaps, the cells, taps
-and macros need about 48,600 um2 of the L core at 58% utilization. The outline
+and macros need about 41,500 um2, which is 58% of the L core of 71,558 um2
+(227.34 x 366.93 um less the notch). The outline
 keeps the plan's proportions and is:
 
 ============================ ================ ========================================
@@ -742,9 +751,11 @@ The first synthesis (99,621 cells) had given 225.0 x 362.1 um at 58.7%; the
 restructure of the lanes and the demapper for timing added 5.5% of cells and
 took that outline to 60.3%, so it was widened in proportion.
 
-The seven macros of a row, with four pin channels of 14.04 um and three gaps of
-1.08 um, take 162.4 um of the 225 um width, which leaves 27.5 um for the east
-strip (the SINR store and the last stages). The eight banks stand in the west
+The seven macros of a row take 162.4 um. The first faces west across the bank
+channel of 16.2 um, and the other six form facing pairs around three pin
+channels of 14.04 um, with gaps of 1.08 um between their backs. The row then
+ends about 32 um short of the core's east edge, which leaves the east strip for
+the SINR store (16.72 um wide) and the last stages. The eight banks stand in the west
 column at a 22.14 um pitch, mirrored so that their pins face east.
 
 Regions
@@ -900,7 +911,7 @@ registers      Reset values, access rules, strobes and ``apb_pslverr`` of every
                register
 ============== ===============================================================
 
-Besides the two design assertions of section `Pipeline and latency`_, the
+Besides the three design assertions of section `Pipeline and latency`_, the
 project's own scripts run a shift simulation through every scan chain, and a
 short four-state simulation in which no control output is unknown after reset.
 
@@ -971,8 +982,8 @@ that breaks it.
        goal ``bench_re_per_us``
    * - Latency
      - at most 15 cycles, bank read to the beat with the RE's first LLR
-       (14 planned)
-     - Bench assertion in ``ulrx_eq_control``, every run
+       (15 planned with a pair-3 stall)
+     - Design assertion in ``ulrx_llr_out``, every run
    * - Weight engine rate
      - one bundle per 480 cycles, weights written within 480 cycles
      - Bench assertion in ``ulrx_weight_engine``, every run
