@@ -21,7 +21,8 @@ Outline
 -------
 
 The outline has been fixed since RTL freeze. Coordinates are in um from the
-southwest corner of the block, as in the routed layout of run route-7:
+southwest corner of the block, as in the routed layout of run route-8, the
+layout of release 1.0:
 
 ============================ ================================================
 Item                         Value
@@ -49,7 +50,7 @@ the two edges of the notch have none. Within each group the pins run in
 alphabetical order of port name and then by bit, bit 0 first, from south to
 north on the west and east edges and from west to east on the south edge. The
 abstract view gives the place of every pin. Pin places in the routed layout of
-run route-7:
+run route-8 (the same as in every layout since RTL freeze):
 
 ======= ====== =========================== ===== ====================== ===============
 Edge    Layer  Ports                       Pins  Along the edge (um)    Shape (um)
@@ -97,7 +98,7 @@ orientation R0, the lines fall on the chip's own M6 and M7 tracks when the
 block's origin lies at a multiple of 0.064 um in both directions.
 
 The rule check of the final layout fails on any shape on a reserved line or in
-the notch. It passed on the routed layout of run route-7, with no shape on a
+the notch. It passed on the routed layout of run route-8, with no shape on a
 reserved line and none in the notch.
 
 Supply
@@ -105,7 +106,7 @@ Supply
 
 ``VDD`` and ``VSS`` are fed at their pins on M9, which are the vertical straps of
 the block's own mesh. The chip's grid connects to these shapes. Pins in the
-routed layout of run route-7:
+routed layout of run route-8:
 
 ====== ======= ====== ================== ==================== ====================
 Net    Straps  Width  Centres (um)       Nine westmost        Five eastmost
@@ -149,19 +150,19 @@ no split between the block and the chip. Sign-off measures the block's own drop
 from ideal sources at its 14 M9 pin shapes of each net, at the typical corner
 (0.70 V) with the power of the workload. The chip's grid, from its supply to
 the block's M9 pins, has the rest of the 3%. Figures from the whole sign-off
-run on route-7:
+run of the release (layout route-8):
 
 ====== ============ ================================ ============================
 Rail   Block drop   Worst point (um)                 Left to the chip's grid
 ====== ============ ================================ ============================
-VDD    1.67%        clock leaf buffer at             1.33% (9.3 mV)
-       (11.7 mV)    (70.875, 14.310)
-VSS    1.41%        weight-store read register at    1.59% (11.1 mV)
-       (9.9 mV)     (79.785, 13.500)
+VDD    1.71%        clock leaf buffer at             1.29% (9.1 mV)
+       (11.9 mV)    (26.784, 28.350)
+VSS    1.43%        clock leaf buffer at             1.57% (11.0 mV)
+       (10.0 mV)    (20.358, 43.740)
 ====== ============ ================================ ============================
 
-Both worst points lie near the south edge, in the pin channel between the
-second and third macros of the weight store's south row. The drop rests on the
+Both worst points lie in the southwest corner, between the antenna banks and
+the first macro of the weight store's south row. The drop rests on the
 estimated macro power of section `Power`_ and is an estimate too.
 
 Power
@@ -171,18 +172,18 @@ Power is that of the workload run of the testbench (all three carriers at 4
 layers, sustained) at the typical corner, with ``clk`` at 714 ps, ``apb_pclk``
 at 10 ns and extracted parasitics. The activity comes from a simulation without
 cell delays, and glitch power is left out. Figures from the whole sign-off run
-on route-7:
+of the release (layout route-8):
 
 ================================ ==========
 Part                             Power
 ================================ ==========
-Macros (24)                      135.5 mW
-Combinational cells              22.9 mW
-Sequential cells                 17.1 mW
-Clock network                    6.8 mW
-Total                            182.4 mW
+Macros (24)                      135.6 mW
+Combinational cells              23.3 mW
+Sequential cells                 17.5 mW
+Clock network                    7.3 mW
+Total                            183.6 mW
 Leakage, included above          3.3 mW
-Current of the total at 0.70 V   261 mA
+Current of the total at 0.70 V   262 mA
 ================================ ==========
 
 Sign-off takes each macro's power from its view and adds the specification's
@@ -211,9 +212,9 @@ The specification asks of the core tree an insertion delay of 360 to 380 ps at
 the slow corner, to balance with the neighbouring blocks, and a skew of at most
 60 ps at every corner. The registers on port paths must lie within 5% of the
 period (35.7 ps) of the registers' mean arrival. Insertion delay counts from
-the ``clk`` pin. Figures of run route-7, from the project's clock check on the
-layout program's extraction, from the whole sign-off run on its own
-extraction, and from the run record "Memories on the register tree":
+the ``clk`` pin. Figures of the release (layout route-8), from the project's
+clock check on the layout program's extraction and from the whole sign-off run
+on its own extraction:
 
 .. list-table::
    :header-rows: 1
@@ -225,52 +226,50 @@ extraction, and from the run record "Memories on the register tree":
      - FF
      - Measured by
    * - ``core_clk`` mean insertion, registers
-     - 373.2 ps
-     -
-     -
+     - 361.8 ps
+     - 268.3 ps
+     - 214.8 ps
      - clock check
    * - ``core_clk`` mean insertion, registers
-     - 375.9 ps
-     - 278.9 ps
-     - 223.7 ps
+     - 364.8 ps
+     - 271.2 ps
+     - 217.5 ps
      - sign-off
    * - ``core_clk`` skew, registers and memories
-     - 50.4 ps
-     -
-     - 41.1 ps
+     - 39.5 ps
+     - 24.0 ps
+     - 23.6 ps
      - clock check
-   * - ``core_clk`` arrival at the memories' clock pins
-     - 353 to 400 ps
-     -
-     -
-     - run record
    * - ``core_clk`` port registers from the mean (1,099 registers, at most
        35.7 ps)
-     - 18.2 ps
-     - 16.3 ps
-     - 18.7 ps
+     - 10.2 ps
+     - 11.5 ps
+     - 12.5 ps
      - sign-off
    * - ``apb_clk`` mean insertion, registers
-     - 203.0 ps
-     - 153.7 ps
-     - 125.0 ps
+     - 192.9 ps
+     - 147.4 ps
+     - 120.9 ps
      - sign-off
    * - ``apb_clk`` port registers from the mean (477 registers, at most
        500 ps)
-     - 3.1 ps
-     - 6.0 ps
+     - 10.1 ps
+     - 8.4 ps
      - 7.4 ps
      - sign-off
    * - Clock slew at the clock pins, worst (at most 60 ps)
      -
-     - 32.9 ps
+     - 29.8 ps
      -
      - sign-off
 
-A blank field was not measured. The memories' clock pins hang on the register
-tree, each through a buffer beside its pin. The chip balances its neighbours to
-the mean insertion of the registers, which is also the point that the port
-budgets count from.
+A blank field was not measured. The memories' clock pins are sinks of the tree
+like the registers, and the tree step clocked them within 1 ps before and
+18 ps after the registers' mean on its own estimate (run record "Clock tree
+with the memories as sinks"). The chip balances its neighbours to the mean
+insertion of the registers, which is also the point that the port budgets
+count from. The mean at SS lies 1.8 ps above the lower end of the window on
+the clock check, and 4.8 ps on sign-off's extraction.
 
 Port budgets
 ------------
@@ -339,20 +338,22 @@ and 8 ps for hold. The resets carry no budget. The block bounds its own wire
 from ``rst_n`` to the first flop of its synchronizer by one core period
 (714 ps), and from ``apb_presetn`` by one APB period (10 ns).
 
-On these budgets the whole sign-off run on route-7 gave:
+On these budgets the whole sign-off run of the release (layout route-8) gave:
 
 ==================== ============ ============ ============
 Slack                SS           TT           FF
 ==================== ============ ============ ============
-Setup, func          +6.0 ps      +89.2 ps     +132.8 ps
-Hold, func           +30.4 ps     +17.7 ps     +8.3 ps
-Setup, shift         +241.9 ps    +370.1 ps    +441.6 ps
-Hold, shift          +30.4 ps     +17.7 ps     +8.3 ps
+Setup, func          +7.6 ps      +95.6 ps     +143.0 ps
+Hold, func           +29.7 ps     +17.0 ps     +10.0 ps
+Setup, shift         +187.6 ps    +331.9 ps    +413.3 ps
+Hold, shift          +29.7 ps     +17.0 ps     +10.0 ps
 ==================== ============ ============ ============
 
-The worst setup path at SS runs from ``s_ch_tvalid`` to the ready register of
-the channel input. The channel stream's budget is the one that the block holds
-with the least margin.
+The worst setup path at SS lies inside the block, in a lane's carry-save
+product. Of the port paths, the channel stream's input into the clock-gate
+enables of the channel input holds the least margin, about 22 ps at SS on the
+layout program's timer with sign-off's parasitics, and the worst output is
+``s_ch_tready`` with about 57 ps.
 
 Resets and bring-up
 -------------------
@@ -419,25 +420,26 @@ port budgets of 3 ns and the slacks of section `Port budgets`_. The scan flop
 has only an inverting output. Each stage inverts, and a chain of odd length
 inverts from end to end. The chains are stitched by location in each layout,
 and the order of flops in a chain is that of the netlist of the same layout.
-Chains of the routed layout of run route-7:
+Chains of the routed layout of run route-8:
 
 =========== ============== ============== ======================
 Chains      Clock pin      Flops a chain  End to end
 =========== ============== ============== ======================
-0 to 5      ``clk``        1,261          inverting
-6 to 14     ``clk``        1,260          non-inverting
+0 to 8      ``clk``        1,266          non-inverting
+9 to 14     ``clk``        1,265          inverting
 15          ``apb_pclk``   485            inverting
-All 16                     19,391 in all
+All 16                     19,469 in all
 =========== ============== ============== ======================
 
-The shift simulation of the routed netlist of run route-7 passed all 16
+The shift simulation of the routed netlist of the release run passed all 16
 chains. It runs in two states and does not see an unknown value on
 ``scan_out``, and capture is not simulated.
 
 Views
 -----
 
-``make views`` writes the views of the routed block into ``build/views``. Each
+``make views`` writes the views of the routed block into ``build/flow/views``,
+and ``make check-views`` holds them against the layout. Each
 Liberty view is written in a session with its own corner alone loaded. With
 several corners loaded, the fast view would take the slow corner's
 clock-to-output and hide hold failures at the chip.
@@ -472,7 +474,8 @@ clock-to-output and hide hold failures at the chip.
      - Hold
    * - ``ulrx_slow.spef``, ``ulrx_typical.spef``, ``ulrx_fast.spef``
      - one each
-     - Flat timing of the chip with ``ulrx.v``
+     - Flat timing of the chip with ``ulrx.v``. The kit has one set of
+       extraction rules, so the three files are the same.
    * - ``ulrx_func.sdc``, ``ulrx_shift.sdc``
      - func, shift
      - The block's clocks, budgets and exceptions, each file reading no other

@@ -38,7 +38,27 @@ simulation cannot show and which was argued from the code. In every case the
 value reaches at most the memory's write data with the write enable low, or
 ``m_llr_tuser`` while ``m_llr_tvalid`` is low.
 
-Open: the proof needs the out-of-range reads to be don't-care, which the RTL
-does not state, and it checks no glitch or crossing (both clocks are listed
-with the control rule off). A fault deep in the datapath can end with no
-answer rather than a difference; it still fails the step.
+Without don't-cares
+-------------------
+
+Commit e12af2f gives every one of those reads a defined value (zero for carrier
+index 3, for the decompressor's words 6 and 7 and for FIFO pointers past the
+last entry), as the specification now states in Configuration transfer. The
+reference then holds no unknown from an index. The x values left in it are the
+defaults of multiplexers in front of registers whose enables keep them out,
+from ``if`` chains without a final ``else``. The job now compares unknowns as
+free values, so a netlist must agree whatever they hold (commit 82342cf).
+
+====================================== ========================= ===============
+Netlist (RTL of commit 332c18d)        Result                    Time, 4 threads
+====================================== ========================= ===============
+synthesized                            equivalent                67 s
+routed, run route-8a                   equivalent                66 s
+routed route-8a, one AND2 made OR2     different (exit 1)        3 min
+====================================== ========================= ===============
+
+The failing run is ``make equivalence-bad``, which changes the first AND2 of
+the APB registers in a copy of the routed netlist and passes only on exit 1.
+Glitches and crossings are still not checked (the control rule is off with two
+clocks), and a fault deep in the datapath can still end with no answer, which
+fails the step.

@@ -26,6 +26,8 @@ route-4     eco, fill 99,830    -94.4    -41.5    3.0      none      0     42,82
 route-5     eco, fill 99,830    -98.6    -41.3    2.8      none      0     42,832       route-trunks, eco-first
 route-6     eco, GDS  105,280   +4.5     0        10.1     none      0     43,787       rtl-timing, pdn-banks
 route-7     eco, GDS  106,615   -1.9     -0.002   9.9      none      0     43,683       xcheck-tlast, cts-memories
+route-8a    eco, GDS  105,196   -8.1     -0.017   9.4      none      0     43,758       qam256-credit, cts-sinks
+route-8     eco, GDS  105,196   -9.2     -0.021   9.9      none      0     43,591       cts-sinks, signoff-release
 =========== ========= ========= ======== ======== ======== ========= ===== ============ ============================
 
 Area is the design area that the layout program reports (cells, taps and
@@ -71,4 +73,21 @@ every rule (23,172 pin-dense cells padded, 334 trunk nets), SLVT was 9.4% of
 skew 50.4 ps slow and 41.1 ps fast. A first run of the same RTL with the
 earlier tree gave skew 71.2 ps, with the memories clocked up to 423.8 ps (record
 cts-memories). Synthesis of this RTL gave 106,615 cells, 1,335 more
-than the frozen RTL for one flop; the cause was not looked into.
+than the frozen RTL for one flop (record synth-repeat).
+
+Route-8a and route-8 lay out the RTL of commit 332c18d (LLR credit of 14 beats,
+every array read defined), route-8a with the tree script of route-7 and
+route-8 with the memories left on the tree (commit 3b027a3). The rows give
+global route as the others do (27 and 47 gcell edges over the adjusted
+capacity, all with free tracks). After the ECO step the flow's report of the
+extracted layout gave setup +1.2 ps and hold +8.5 ps for route-8a, and +5.4 ps
+and +10.1 ps for route-8. Route-8a's tree spread its sinks over about 100 ps
+at the slow corner, and route-8's clock check gave a mean insertion of
+361.8 ps and skew 39.5, 24.0 and 23.6 ps at the slow, typical and fast
+corners (record cts-sinks). In route-8 the gate passed every item, the
+floorplan check gave a starting utilization of 58.0% (58.9% placed; regions
+43.5, 29.1, 37.2 and 27.7%), 15 core chains of 1,265 or 1,266 flops and one of
+485, the rule check passed every rule (23,086 pin-dense cells padded), and
+SLVT was 10.3% of 127,941 instances. ``make signoff`` in a fresh clone of
+commit 2da021e rebuilt the same layout byte for byte (record
+signoff-release).
