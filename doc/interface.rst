@@ -246,8 +246,11 @@ the working set into the applied set and transfers the applied set to the core.
 While APPLY reads 1, a write to any register of the working set or to CTRL is
 refused with apb_pslverr and changes nothing. A reload of the applied set after
 a core reset also makes APPLY read 1, so a write that meets it is refused in the
-same way and software repeats it after APPLY reads 0. A configuration that breaks a
-stated range gives undefined output but does not stop the block.
+same way and software repeats it after APPLY reads 0. While the working set holds
+a BUNDLE_MAP with COUNT 0 or FIRST + COUNT above 69, in any carrier, enabled or
+not, a write to CTRL is refused with apb_pslverr and changes nothing, so such a
+map is never applied. Any other configuration that breaks a stated range gives
+undefined output but does not stop the block.
 
 Configuration transfer
 ----------------------
@@ -266,10 +269,12 @@ Reset of one domain alone
 Each reset must stay low for at least three edges of its own clock. A core
 reset (rst_n low) clears all traffic state: held beats, bundles in the
 weight engine, both weight-store halves (marked free), the antenna buffer and
-the LLR output. It takes effect through the two-flop reset synchronizer and the
-registered ready outputs, so the ports follow rst_n three core clock edges
-late. A beat that moves in those cycles
-is lost with the rest of the traffic state. From then on, and until a committed
+the LLR output. It takes effect through the two-flop reset synchronizer.
+Counting from the first core clock edge at which rst_n is sampled low,
+s_iq_tready, s_ch_tready and m_llr_tvalid fall just after the third edge and
+the traffic state is cleared at the fourth, so no transfer completes at an edge
+that clears the logic behind its port. A beat that moves at one of the first
+three edges is lost with the rest of the traffic state. From then on, and until a committed
 configuration is in place, s_iq_tready, s_ch_tready and m_llr_tvalid are low. When it ends, the core asks
 the APB domain for the applied set, which is transferred by the same handshake
 as APPLY, without software action. The applied set is the last one that software
@@ -338,6 +343,8 @@ sent                                     discarded and the channel stream is hel
                                          until a core reset
 APPLY write while a reload after a core  Refused with apb_pslverr
 reset is pending
+CTRL write with a bundle map past its    Refused with apb_pslverr, no change; the
+range in the working set                 slots keep the set committed before
 ======================================== ==========================================
 
 Throughput and latency

@@ -309,6 +309,11 @@ and ``u_pair<p>_hi`` bits [255:128] (antennas 4 to 7). Each half uses rows 0 to
 827 of its 896, and layers at or above a carrier's layer count are written but
 never read.
 
+Row 1791 is the last of half 1, so pair 7 (rows 1792 to 2047) has no macros.
+No committed configuration addresses it, because a bundle map past its range is
+never applied (Merapi-ULRX interface, section "Registers"). A read of pair 7
+enables no macro and leaves the weight row register as it was.
+
 Pair 3 holds rows 768 to 1023, which belong to both halves. Rows 768 to 827 are
 carrier 2, bundles 54 to 68 of half 0, and rows 896 to 1023 are carrier 0,
 bundles 0 to 31 of half 1. Rows 828 to 895 are unused. For example, layer 1 of
@@ -598,9 +603,11 @@ asynchronous at the pins. Each is sampled by a two-flop ``ulrx_reset_sync`` in
 its own domain and then acts synchronously, so every flop of the design is a
 plain D flop that scan can replace. Because the synchronizer samples the pin, a
 reset must be held low for at least two cycles of its clock while that clock
-runs, and the synchronized reset follows the pin two cycles later. The
-synchronized reset also forces every clock gate of its domain open, so that it
-reaches flops behind a closed gate.
+runs, and the synchronized reset follows the pin two cycles later. In the
+core, that reset closes the stream ports, and the rest of the core takes it one
+register later (below). The reset that clears the core state also forces every
+clock gate of the core open, and the APB reset every gate of its domain, so that
+each reaches flops behind a closed gate.
 
 A reset of one domain alone has these effects. The port-level rules, including
 the way traffic is taken up again, are stated in Merapi-ULRX interface, section
@@ -609,6 +616,12 @@ the way traffic is taken up again, are stated in Merapi-ULRX interface, section
 * A core reset clears all traffic state, drops bundles in flight and marks both
   halves of the stores free. The input streams are not ready and the LLR stream
   is not valid while it lasts and until a committed configuration is in place.
+  The synchronized core reset closes the ports: ``s_iq_tready``,
+  ``s_ch_tready`` and ``m_llr_tvalid`` are registers cleared by it. The traffic
+  state is cleared by a copy of it one register later, so the ports are closed
+  in the cycle before the edge that clears the logic behind them, and no
+  transfer completes into logic that is being reset. The ports stay registered,
+  which keeps the reset's tree off the output paths.
   When it ends, the core asks the APB domain for the applied set, which software
   applied last, and takes it by the configuration transfer without software
   action. It then takes up traffic at a slot boundary, so the first LLRs after a

@@ -63,6 +63,22 @@ module ulrx_apb_regs
     end
   end
 
+  // bundle maps past their range
+  // A working set with a carrier's COUNT at 0 or FIRST + COUNT above 69 is never applied: the
+  // write to CTRL is refused, so that no committed set can address rows past a half.
+  slot_cfg_t working;
+  logic      map_range_error;
+
+  always_comb begin
+    map_range_error = 1'b0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (working.carrier[c].bundle_count == 7'd0
+          || 8'(working.carrier[c].bundle_first) + 8'(working.carrier[c].bundle_count) > 8'(BUNDLES)) begin
+        map_range_error = 1'b1;
+      end
+    end
+  end
+
   // address decode
   logic       select_id;
   logic       select_ctrl;
@@ -87,7 +103,7 @@ module ulrx_apb_regs
 
   assign mapped = select_id | select_ctrl | select_status | select_slot | select_carrier;
   assign guarded = select_ctrl | select_slot | select_carrier;
-  assign error = ~mapped | writing & guarded & apply_pending;
+  assign error = ~mapped | writing & guarded & apply_pending | writing & select_ctrl & map_range_error;
 
   // access phase
   logic write_enable;
@@ -97,7 +113,6 @@ module ulrx_apb_regs
   assign write_enable = access & psel & penable & pready & writing & ~error;
 
   // read images
-  slot_cfg_t             working;
   logic [3:0][7:0][31:0] carrier_word;
   logic [31:0]           read_value;
 

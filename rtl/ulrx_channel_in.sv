@@ -3,6 +3,7 @@ module ulrx_channel_in
 (
   input  logic            clk,
   input  logic            rst,
+  input  logic            port_rst,
   input  logic            scan_en,
 
   input  logic            s_ch_tvalid,
@@ -59,7 +60,6 @@ module ulrx_channel_in
       count <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
-      s_ch_tready <= 1'b0;
     end else begin
       count <= count_next;
       if (accept) begin
@@ -68,6 +68,14 @@ module ulrx_channel_in
       if (pop) begin
         read_pointer <= !read_pointer;
       end
+    end
+  end
+
+  // ready closes an edge ahead of the reset of the beats behind it
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      s_ch_tready <= 1'b0;
+    end else begin
       s_ch_tready <= cfg_valid && count_next != 2'd2;
     end
   end

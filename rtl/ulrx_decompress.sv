@@ -3,6 +3,7 @@ module ulrx_decompress
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             port_rst,
   input  logic             scan_en,
 
   input  logic             s_iq_tvalid,
@@ -82,11 +83,18 @@ module ulrx_decompress
   // beats are framed by count, so s_iq_tlast and most of s_iq_tuser are not read
   always_ff @(posedge clk) begin
     if (rst) begin
-      s_iq_tready <= 1'b0;
       fill_pointer <= 1'b0;
     end else begin
-      s_iq_tready <= cfg_valid && free_next[fill_pointer_next];
       fill_pointer <= fill_pointer_next;
+    end
+  end
+
+  // ready closes an edge ahead of the reset of the beats behind it
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      s_iq_tready <= 1'b0;
+    end else begin
+      s_iq_tready <= cfg_valid && free_next[fill_pointer_next];
     end
   end
 

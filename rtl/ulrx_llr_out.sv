@@ -3,6 +3,7 @@ module ulrx_llr_out
 (
   input  logic            clk,
   input  logic            rst,
+  input  logic            port_rst,
   input  logic            scan_en,
 
   input  logic            llr_valid_early,
@@ -224,8 +225,9 @@ module ulrx_llr_out
   assign head_load = !head_valid || m_llr_tready;
   assign into_fifo = emit && !(head_load && count == 4'd0);
 
+  // valid closes an edge ahead of the reset of the fifo
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       head_valid <= 1'b0;
     end else if (head_load) begin
       head_valid <= count != 4'd0 || emit;
