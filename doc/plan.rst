@@ -127,8 +127,8 @@ synthesis.
    * - Equalizer control
      - ``ulrx_eq_control``
      - RE sequencing, bank and weight reads, output credits, sideband
-       (carrier, symbol, slot, half, modulation, layer count, layer, code-block
-       position)
+       (carrier, symbol, slot, half, modulation, layer, RE parity, first-layer
+       flag, slot and symbol boundaries)
      - 2,000
    * - Lanes
      - ``ulrx_eq_lane`` (x ``NUM_LANES``)
@@ -190,74 +190,206 @@ Pipeline and latency
 
 The equalizer issues one layer of one RE a cycle. At the first layer of an RE
 it reads the eight banks (a bank word holds two REs, so each word is read
-twice), and at every layer it reads one weight row. The sideband (carrier,
-symbol, slot, half, modulation, layer count, layer and code-block position)
-travels in a register pipeline beside the data, so SINR and code-block markers
-stay aligned with their RE even where the configuration changes between slots.
+twice), and at every layer it reads one weight row and the SINR word of the
+bundle. The sideband (carrier, symbol, slot, half, modulation, layer, RE parity,
+first-layer flag and the slot and symbol boundaries) travels in a register
+pipeline beside the data (``stage`` in ``ulrx_eq_control``). SINR and
+code-block markers therefore stay aligned with their RE even where the
+configuration changes between slots, because the output looks up the code-block
+set of the half that the sideband names.
 
-============ ===================================================================
-Cycle        Step
-============ ===================================================================
-0            Bank read and weight-row read issued
-1            Macro outputs registered beside the macros (weight rows after the
-             7:1 mux)
-2            Samples and Booth digits of the weights registered at the lanes
-3            Complex products, each as a sum and a carry word
-4            Sum of the eight lanes, four of its six carry-save levels
-5            The last two levels, final addition and rounding
-6            Grid product of x, beside the demapper, as three carry-save words
-7            Grid coordinate, with the 16-bit saturation of x
-8            SINR scaling
-9            LLR terms and saturation
-10           Packing
-11           Output register, the head of the output FIFO
-============ ===================================================================
+Edges are numbered from the edge at which the macros sample the read address of
+an RE's first layer, which is edge 0. The read issue is registered in
+``ulrx_eq_control`` one edge earlier, at edge -1, and the macros take their
+enables and addresses from those registers through logic only. The table gives
+the registers of the RE's path that each edge loads, up to the edge at which
+its beat moves, and the edges at which the beat's credit comes back. The rows
+from edge 10 on are those of a layer that completes its beat and finds the FIFO
+empty.
 
-Latency is counted from the bank read of an RE to the cycle in which the output
-beat that carries the first LLR of that RE moves, with ``m_llr_tready`` high.
-The bound is 15 cycles. A beat leaves only when it is full, so the latency is
-the pipeline depth plus the layer cycles that fill the beat after the RE's first
-layer:
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
 
-========== ============== ===================== ==============================
-Modulation LLRs a layer   Further layer cycles  Worst latency
-========== ============== ===================== ==============================
-QPSK       2              3                     14
-16QAM      4              1                     12
-64QAM      6              1                     12
-256QAM     8              0                     11
-========== ============== ===================== ==============================
+   * - Edge
+     - Registers loaded at that edge
+     - Step
+   * - -1
+     - ``ulrx_eq_control``: ``bank_read_valid``, ``bank_read_addr``,
+       ``weight_read_valid``, ``weight_read_row``, ``sinr_read_valid``,
+       ``sinr_read_addr``, ``space``, ``stage[0]``, ``stamp[0]``
+     - Read issue registered, LLR credit taken
+   * - 0
+     - ``u_antenna_buffer/u_bank<k>``, ``u_weight_store/u_pair<p>_lo`` and
+       ``_hi``, ``u_sinr_store/u_half<h>`` (address sampled, word on
+       ``rd_out``), ``read_pending`` of ``ulrx_antenna_buffer``,
+       ``read_select`` of ``ulrx_weight_store`` and ``ulrx_sinr_store``
+     - Bank read, weight-row read and SINR read
+   * - 1
+     - ``read_data`` of ``ulrx_antenna_buffer``, ``ulrx_weight_store`` and
+       ``ulrx_sinr_store``, ``stage[2]`` (``sideband_c2``)
+     - Macro outputs registered beside the macros (weight rows after the 7:1
+       mux)
+   * - 2
+     - ``ulrx_eq_lane``: ``first_sample``, ``second_sample``,
+       ``first_negative``, ``first_one``, ``first_two``, ``second_negative``,
+       ``second_one``, ``second_two``. ``ulrx_demapper``: ``sinr``
+     - Samples and Booth digits of the weights registered at the lanes, SINR of
+       the layer selected
+   * - 3
+     - ``ulrx_eq_lane``: ``product_sum``, ``product_carry``
+     - Complex products, each as a sum and a carry word
+   * - 4
+     - ``ulrx_eq_combine``: ``partial_i_sum``, ``partial_i_carry``,
+       ``partial_q_sum``, ``partial_q_carry``. ``ulrx_demapper``:
+       ``scale_constant``
+     - Sum of the eight lanes, four of its six carry-save levels
+   * - 5
+     - ``ulrx_eq_combine``: ``x_rounded_i``, ``x_rounded_q``.
+       ``ulrx_demapper``: ``scale_part``, ``grid_negative``, ``grid_single``,
+       ``grid_double``, ``grid_offset``
+     - The last two levels, final addition and rounding
+   * - 6
+     - ``ulrx_demapper``: ``grid``, ``saturated``, ``scale_s6``
+     - Grid product of x as three carry-save words, LLR scale k of the SINR
+   * - 7
+     - ``ulrx_demapper``: ``magnitude``, ``scale_negative``, ``scale_single``,
+       ``scale_double``, ``scale_3``, ``scale_5``, ``scale_7``
+     - Grid coordinate, with the 16-bit saturation of x
+   * - 8
+     - ``ulrx_demapper``: ``scaled``, ``above_half``, ``above_one``,
+       ``above_three_half``, ``offset_f2``, ``offset_f4_low``,
+       ``offset_f4_high``, ``offset_f6``
+     - SINR scaling, the grid coordinate times k
+   * - 9
+     - ``ulrx_demapper``: ``llr``. ``ulrx_eq_control``: ``stage[10]``
+       (``sideband_llr``), ``stamp[10]``. ``ulrx_llr_out``: ``emit``
+     - LLR terms and saturation, beat completion known a cycle ahead
+   * - 10
+     - ``ulrx_llr_out``: ``head``, ``head_valid``, ``head_last``,
+       ``residue``, ``residue_pairs`` (``entry[write_pointer]`` and ``count``
+       instead of the head when the FIFO holds beats)
+     - Packing into the output register at the head of the output FIFO
+   * - 11
+     - ``ulrx_llr_out``: ``beat_sent``
+     - The beat moves with ``m_llr_tready`` high
+   * - 12
+     - ``ulrx_eq_control``: ``space``
+     - The beat's credit counted again
+   * - 13
+     - ``ulrx_eq_control``: the registers of edge -1
+     - The next issue that needs that credit registered
+
+Packing has no register of its own. It is the logic in front of the output
+register, which is loaded at edge 10, and the beat spends the eleventh cycle in
+the output register before it moves.
+
+Latency
+=======
+
+Latency is counted from the bank read of an RE, edge 0, to the edge at which the
+output beat that carries the first LLR of that RE moves, with ``m_llr_tready``
+high. The bound is 15 cycles. Note that the count starts at the bank read and
+not at edge -1, where the issue is registered and the credit taken. Counted
+from edge -1 every figure below would be one cycle longer, and QPSK with a
+stall would miss the bound.
+
+A beat leaves only when it is full. With the FIFO empty, the beat moves at edge
+11 plus the layer cycles that fill it after the RE's first layer:
+
+========== ============ =============== ======== ============== ===============
+Modulation LLRs a layer Further layer   Latency  With a pair-3  Worst after a
+                        cycles                   stall          stall of the
+                                                                LLR stream
+========== ============ =============== ======== ============== ===============
+QPSK       2            3               14       15             15
+16QAM      4            1               12       13             13
+64QAM      6            1               12       13             15
+256QAM     8            0               11       11             13
+========== ============ =============== ======== ============== ===============
 
 The further layer cycles are the same at 1 to 4 layers, because with fewer
-layers the next REs fill the beat. A weight write on store pair 3 can stall the
-read issue for one cycle (section `Shared memory ports`_). The whole issue
-waits, bank read included, so a stall before an RE's bank read does not count
-in its latency. The engine spaces its weight-row writes at least 4 cycles apart,
-so at most one write can stall the three issues that follow a bank read. The
-worst case is therefore 15 cycles, with QPSK and one stall, which meets the
-bound with no cycle to spare. The eleventh cycle was added for timing: the
-lanes leave their products in carry-save form, the combiner's two cycles share
-the sum of the lanes, and the demapper's grid product has a cycle of its own.
-Any further stage on this path breaks the bound.
+layers the next REs fill the beat. A bundle always carries a whole number of
+beats, so no beat waits for the next bundle.
 
-The output FIFO returns a credit for every beat that leaves, and the read issue
-waits while no credit is left, so a stall on ``m_llr_tready`` stops reads and
-loses nothing. With ``m_llr_tready`` high the FIFO drains one beat a cycle and
-the pipeline makes at most one beat a cycle, so credits never run out. After a
-stall the beats ahead of an RE are at most the FIFO depth, so the depth must
-not exceed 15 beats to keep the bound. It must also cover the credit round trip,
-or 256QAM at 4 layers loses throughput. The round trip is 14 cycles: the credit
-count falls a cycle after the issue, the beat reaches the output register after
-stage 11, it leaves a cycle later, the registered credit return follows, and the
-count rises a cycle after that. ``LLR_FIFO_DEPTH`` is therefore 14 beats, the
-output register and 13 entries, and 256QAM at 4 layers issues a layer every
-cycle.
+A weight write on store pair 3 can stall the read issue for one cycle (section
+`Shared memory ports`_). The whole issue waits, bank read included, so a stall
+before an RE's bank read does not count in its latency. The engine spaces its
+weight-row writes at least 4 cycles apart, so at most one write can stall the
+three issues that follow a bank read. At 256QAM the first layer fills the beat
+alone, and a stall cannot reach it.
 
-A design assertion in ``ulrx_llr_out`` checks the latency in every bench run,
-for every RE during whose flight ``m_llr_tready`` stays high. Another checks the
-credit: once the FIFO has been empty with ``m_llr_tready`` high for the depth
-plus two cycles, every beat in flight was issued within one round trip, and the
-read issue must not wait for a credit. A further assertion
+The last column covers an RE whose first layer is issued just as
+``m_llr_tready`` returns high after a stall on the LLR stream. The FIFO then
+still holds beats, and the credit may be short. The credit of 14 beats leaves
+at most 13 whole beats ahead of the RE's beat when its first layer is issued.
+They move at edges 0 to 12, so on their account the RE's beat moves no later
+than edge 13. The credit is always a
+multiple of 8 LLRs less the LLRs already in the beat being filled, so a layer of
+2, 4 or 8 LLRs always fits it and only 64QAM can wait for credit inside a beat.
+When the first layer of a 64QAM RE leaves its beat holding 6 LLRs, the credit
+can be 2 LLRs. The next layer then waits for the credit of the beat that moves
+at edge 0, which is counted at edge 1, and is registered at edge 2 instead of
+edge 0. 64QAM thus reaches 14 cycles, and 15 with a pair-3 stall.
+
+The worst case is therefore 15 cycles, with QPSK and one stall, or 64QAM with
+one stall as ``m_llr_tready`` returns. It meets the bound with no cycle to
+spare. The eleventh cycle was added for timing. The lanes leave their products
+in carry-save form, the combiner's two cycles share the sum of the lanes, and
+the demapper's grid product has a cycle of its own. Any further stage on this
+path breaks the bound.
+
+LLR credit
+==========
+
+The output FIFO holds ``LLR_FIFO_DEPTH`` beats, the output register and the
+entries behind it. The credit (``space`` in ``ulrx_eq_control``) is kept in
+LLRs and starts at 8 LLRs for each beat of depth. An issue takes the LLRs of its layer
+(2, 4, 6 or 8) at edge -1, and every beat that moves returns 8. The read issue
+waits while the credit is less than the LLRs of one layer, so a stall on
+``m_llr_tready`` stops reads and loses nothing, and the FIFO never holds more
+beats than its depth.
+
+The round trip of a credit is counted from the table, for a 256QAM layer whose
+beat moves at edge 11:
+
+* the credit falls at edge -1, with the issue,
+* the beat moves at edge 11, which also registers ``beat_sent``,
+* the credit is counted again at edge 12,
+* the next issue that uses it is registered at edge 13.
+
+A credit thus returns to the issue 14 cycles after it was taken. 256QAM at 4
+layers must issue a layer every cycle, which makes one beat a cycle, so 14 beats
+are in the loop at once and the depth must be at least 14 beats. At exactly 14
+the credit stands at 8 LLRs after every edge in that steady state, with no
+beat to spare. With a depth of D beats, at most D - 1 whole beats are ahead of
+an RE's beat when its first layer is issued. After a stall they move at edges 0
+to D - 2, so the latency bound holds up to a depth of 16 beats.
+``LLR_FIFO_DEPTH`` is 14 beats, the output register and 13 entries, and the
+credit starts at 112 LLRs.
+
+With ``m_llr_tready`` high the FIFO drains one beat a cycle and the pipeline
+makes at most one beat a cycle, so once the beats held by a stall have left, the
+credit never runs out. Only in the first cycles after a stall can the issue
+wait, as in the 64QAM case above.
+
+Design assertions
+=================
+
+Three design assertions check these figures in every bench run. The latency
+assertion in ``ulrx_llr_out`` counts as the table does. Each layer carries a
+stamp, loaded at edge -1 with the value that the cycle counter ``cycle_stamp``
+takes at that edge. When a beat that carries the first LLR of an RE moves, the
+counter in the cycle that ends with the move, less the oldest such stamp in the
+beat, is the edge of the table at which the beat moves (11 for 256QAM with the
+FIFO empty). The assertion requires at most 15. It checks every RE for which ``m_llr_tready`` was
+high in every cycle from edge -1 to the move. Stamps are 6 bits, so a latency is
+known modulo 64.
+
+The credit assertion, also in ``ulrx_llr_out``, is armed once the FIFO entries
+behind the output register have been empty with ``m_llr_tready`` high for the
+depth plus two cycles (16). Every beat in flight was then issued within one
+round trip, and the read issue must not wait for a credit. A further assertion
 in ``ulrx_weight_engine`` checks that each bundle's weights and SINR are written
 within 480 cycles of the acceptance of its first beat, when its nine beats
 arrive back to back.
