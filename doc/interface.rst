@@ -271,10 +271,10 @@ reset (rst_n low) clears all traffic state: held beats, bundles in the
 weight engine, both weight-store halves (marked free), the antenna buffer and
 the LLR output. It takes effect through the two-flop reset synchronizer.
 Counting from the first core clock edge at which rst_n is sampled low,
-s_iq_tready, s_ch_tready and m_llr_tvalid fall just after the third edge and
-the traffic state is cleared at the fourth, so no transfer completes at an edge
-that clears the logic behind its port. A beat that moves at one of the first
-three edges is lost with the rest of the traffic state. From then on, and until a committed
+s_iq_tready, s_ch_tready and m_llr_tvalid fall just after the second edge and
+the traffic state is cleared at the third, so no transfer completes at an edge
+that clears the logic behind its port. A beat that moves at the first or second
+edge is lost with the rest of the traffic state. From then on, and until a committed
 configuration is in place, s_iq_tready, s_ch_tready and m_llr_tvalid are low. When it ends, the core asks
 the APB domain for the applied set, which is transferred by the same handshake
 as APPLY, without software action. The applied set is the last one that software

@@ -671,11 +671,12 @@ shift    10 ns                10 ns                ``scan_en`` = 1
 Every clock in both modes has an uncertainty of 21 ps for setup and 8 ps for
 hold. The slow corner is SS at 0.63 V and 100 C. Signoff applies 5% OCV to the
 cells and 10% to the three macros, whose views are typical only. The core clock
-tree must hold skew within 60 ps and reach an insertion delay of at most 380 ps
-at SS, and no less than 360 ps, to balance with the neighbouring blocks. The
-insertion delay is the mean clock arrival at the registers, the point from
-which the port budgets count. A tree
-that comes out shorter is delayed at its root. The memories' clock pins stay
+tree must hold skew within 60 ps and reach an insertion delay of 380 ps at SS,
+within 370 to 390 ps, to balance with the neighbouring blocks' trees of 380 ps.
+The insertion delay is the mean clock arrival at the registers, the point from
+which the port budgets count, so with the mean at 380 ps the budgets count from
+the neighbours' edge as well. A tree that comes out shorter is delayed at its
+root by buffers, and the last of them is sized to bring the mean nearest 380 ps. The memories' clock pins stay
 on the tree as sinks of the tree builder, which clocks them within the spread
 of the registers, and a memory that comes out early gets delay buffers in
 front of its pin. Each clock gate's registers must come out at the registers'
@@ -735,11 +736,9 @@ asynchronous at the pins. Each is sampled by a two-flop ``ulrx_reset_sync`` in
 its own domain and then acts synchronously, so every flop of the design is a
 plain D flop that scan can replace. Because the synchronizer samples the pin, a
 reset must be held low for at least two cycles of its clock while that clock
-runs, and the synchronized reset follows the pin two cycles later. In the
-core, that reset closes the stream ports, and the rest of the core takes it one
-register later (below). The reset that clears the core state also forces every
-clock gate of the core open, and the APB reset every gate of its domain, so that
-each reaches flops behind a closed gate.
+runs, and the synchronized reset follows the pin two cycles later. The
+synchronized reset also forces every clock gate of its domain open, so that it
+reaches flops behind a closed gate.
 
 A reset of one domain alone has these effects. The port-level rules, including
 the way traffic is taken up again, are stated in Merapi-ULRX interface, section
@@ -748,12 +747,10 @@ the way traffic is taken up again, are stated in Merapi-ULRX interface, section
 * A core reset clears all traffic state, drops bundles in flight and marks both
   halves of the stores free. The input streams are not ready and the LLR stream
   is not valid while it lasts and until a committed configuration is in place.
-  The synchronized core reset closes the ports: ``s_iq_tready``,
-  ``s_ch_tready`` and ``m_llr_tvalid`` are registers cleared by it. The traffic
-  state is cleared by a copy of it one register later, so the ports are closed
-  in the cycle before the edge that clears the logic behind them, and no
-  transfer completes into logic that is being reset. The ports stay registered,
-  which keeps the reset's tree off the output paths.
+  ``s_iq_tready``, ``s_ch_tready`` and ``m_llr_tvalid`` are registered and then
+  gated with the synchronized reset, so they fall in the cycle before the edge
+  that clears the logic behind them, and no transfer completes into logic that
+  is being reset.
   When it ends, the core asks the APB domain for the applied set, which software
   applied last, and takes it by the configuration transfer without software
   action. It then takes up traffic at a slot boundary, so the first LLRs after a
@@ -1096,7 +1093,7 @@ that breaks it.
      - 60 ps
      - Script on the clock tree
    * - Core insertion delay
-     - 360 to 380 ps at SS
+     - 380 ps at SS, within 370 to 390 ps
      - Script on the clock tree
    * - SLVT share
      - at most 32% of instances

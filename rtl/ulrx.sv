@@ -44,9 +44,6 @@ module ulrx
 );
 
   // resets
-  // The stream ports close at the edge after the synchronizer, and the traffic state is cleared one
-  // edge later, so that no transfer completes at an edge that clears the logic behind its port.
-  logic port_rst;
   logic rst;
   logic apb_rst;
   logic apb_reset_seen;
@@ -54,12 +51,8 @@ module ulrx
   ulrx_reset_sync u_core_reset (
     .clk      (clk),
     .rst_n_in (rst_n),
-    .rst      (port_rst)
+    .rst      (rst)
   );
-
-  always_ff @(posedge clk) begin
-    rst <= port_rst;
-  end
 
   ulrx_reset_sync u_apb_reset (
     .clk      (apb_pclk),
@@ -143,7 +136,6 @@ module ulrx
   ulrx_channel_in u_channel_in (
     .clk                (clk),
     .rst                (rst),
-    .port_rst           (port_rst),
     .scan_en            (scan_en),
     .s_ch_tvalid        (s_ch_tvalid),
     .s_ch_tready        (s_ch_tready),
@@ -214,7 +206,6 @@ module ulrx
   ulrx_decompress u_decompress (
     .clk            (clk),
     .rst            (rst),
-    .port_rst       (port_rst),
     .scan_en        (scan_en),
     .s_iq_tvalid    (s_iq_tvalid),
     .s_iq_tready    (s_iq_tready),
@@ -421,7 +412,6 @@ module ulrx
   ulrx_llr_out u_llr_out (
     .clk                (clk),
     .rst                (rst),
-    .port_rst           (port_rst),
     .scan_en            (scan_en),
     .llr_valid_early    (sideband_early_valid),
     .sideband_early     (sideband_early),

@@ -3,7 +3,6 @@ module ulrx_channel_in
 (
   input  logic            clk,
   input  logic            rst,
-  input  logic            port_rst,
   input  logic            scan_en,
 
   input  logic            s_ch_tvalid,
@@ -52,6 +51,10 @@ module ulrx_channel_in
   logic [12:0]       head_user;
   logic              head_last;
 
+  logic              ch_ready;
+
+  // ready falls with the synchronized reset, a cycle before the edge that clears the beats behind it
+  assign s_ch_tready = ch_ready && !rst;
   assign accept = s_ch_tvalid && s_ch_tready;
   assign count_next = count + (accept ? 2'd1 : 2'd0) - (pop ? 2'd1 : 2'd0);
 
@@ -60,6 +63,7 @@ module ulrx_channel_in
       count <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
+      ch_ready <= 1'b0;
     end else begin
       count <= count_next;
       if (accept) begin
@@ -68,15 +72,7 @@ module ulrx_channel_in
       if (pop) begin
         read_pointer <= !read_pointer;
       end
-    end
-  end
-
-  // ready closes an edge ahead of the reset of the beats behind it
-  always_ff @(posedge clk) begin
-    if (port_rst) begin
-      s_ch_tready <= 1'b0;
-    end else begin
-      s_ch_tready <= cfg_valid && count_next != 2'd2;
+      ch_ready <= cfg_valid && count_next != 2'd2;
     end
   end
 

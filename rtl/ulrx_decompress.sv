@@ -3,7 +3,6 @@ module ulrx_decompress
 (
   input  logic             clk,
   input  logic             rst,
-  input  logic             port_rst,
   input  logic             scan_en,
 
   input  logic             s_iq_tvalid,
@@ -55,6 +54,10 @@ module ulrx_decompress
   logic               accept;
   logic [1:0]         free_next;
 
+  logic               iq_ready;
+
+  // ready falls with the synchronized reset, a cycle before the edge that clears the beats behind it
+  assign s_iq_tready = iq_ready && !rst;
   assign accept = s_iq_tvalid && s_iq_tready;
   assign fill_pointer_next = accept ? !fill_pointer : fill_pointer;
 
@@ -83,18 +86,11 @@ module ulrx_decompress
   // beats are framed by count, so s_iq_tlast and most of s_iq_tuser are not read
   always_ff @(posedge clk) begin
     if (rst) begin
+      iq_ready <= 1'b0;
       fill_pointer <= 1'b0;
     end else begin
+      iq_ready <= cfg_valid && free_next[fill_pointer_next];
       fill_pointer <= fill_pointer_next;
-    end
-  end
-
-  // ready closes an edge ahead of the reset of the beats behind it
-  always_ff @(posedge clk) begin
-    if (port_rst) begin
-      s_iq_tready <= 1'b0;
-    end else begin
-      s_iq_tready <= cfg_valid && free_next[fill_pointer_next];
     end
   end
 

@@ -3,7 +3,6 @@ module ulrx_llr_out
 (
   input  logic            clk,
   input  logic            rst,
-  input  logic            port_rst,
   input  logic            scan_en,
 
   input  logic            llr_valid_early,
@@ -225,9 +224,8 @@ module ulrx_llr_out
   assign head_load = !head_valid || m_llr_tready;
   assign into_fifo = emit && !(head_load && count == 4'd0);
 
-  // valid closes an edge ahead of the reset of the fifo
   always_ff @(posedge clk) begin
-    if (port_rst) begin
+    if (rst) begin
       head_valid <= 1'b0;
     end else if (head_load) begin
       head_valid <= count != 4'd0 || emit;
@@ -297,7 +295,8 @@ module ulrx_llr_out
     end
   end
 
-  assign m_llr_tvalid = head_valid;
+  // valid falls with the synchronized reset, a cycle before the edge that clears the fifo
+  assign m_llr_tvalid = head_valid && !rst;
   assign m_llr_tdata = head.data;
   assign m_llr_tkeep = 8'hFF;
   assign m_llr_tuser = head.user;
