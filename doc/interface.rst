@@ -354,8 +354,10 @@ With all three carriers and 4 layers the block equalizes one RE every 4 cycles
 (350 M RE/s at 1.4 GHz). From the antenna-buffer read of an RE to the output beat
 that carries the first LLR of that RE, with m_llr_tready high, at most 15 cycles
 pass. The bound is on the first LLR of the RE. Its last LLR can leave up to
-three cycles later (256QAM at 4 layers, where every layer fills a beat), and
-one more with a weight write on store pair 3. The weight engine accepts one bundle at most every 480 cycles and writes
+four cycles later: at QPSK with 3 layers the beat that holds an RE's last LLRs
+is completed only by the first two layers of the next RE. Each weight write on
+store pair 3 that stalls the read issue within that span adds a cycle, and the
+engine's spacing of its writes allows two such stalls at most. The weight engine accepts one bundle at most every 480 cycles and writes
 its weights within 480 cycles of the bundle's first beat. Its schedule takes
 449 cycles, so with channel beats offered back to back the last beats of two
 consecutive bundles are accepted 450 cycles apart.

@@ -166,13 +166,23 @@ def case_cfgchange():
         SlotPlan(slot_cfg(4, carrier(MOD_QPSK, 3, 0, 2, 3),
                           off(),
                           carrier(MOD_16QAM, 1, 68, 1, 1)), 5),
+        SlotPlan(slot_cfg(2, carrier(MOD_QPSK, 3, 68, 60, (3, 0, 8, 300)),
+                          off(),
+                          carrier(MOD_64QAM, 2, 68, 1, 1)), 6),
+        SlotPlan(slot_cfg(2, carrier(MOD_16QAM, 2, 66, 3, 2),
+                          off(),
+                          carrier(MOD_64QAM, 2, 68, 1, 1)), 7),
     ]
     return CaseSpec("cfgchange", 104, "Configuration changes between back-to-back slots. "
                     "Carrier 2 goes from 64QAM at 2 layers to 256QAM at 4 layers and then to "
                     "16QAM at 1 layer on bundle 68, carrier 0 changes from 16QAM at 2 layers "
                     "to QPSK at 3 layers, carrier 1 is enabled for the middle slot only "
                     "with CB_MAP.COUNT 0 (no code-block starts at all), and SYMBOLS changes "
-                    "every slot.", plans)
+                    "every slot. Slot 3 writes carrier 0's BUNDLE_MAP as FIRST 68 and COUNT 60, "
+                    "past the last bundle, together with new SYMBOLS and carrier 2 settings, so "
+                    "its APPLY is refused and it runs on the set of slot 2. Slot 4 maps carrier 0 "
+                    "to bundles 66 to 68 (FIRST + COUNT = 69), and its APPLY takes the working "
+                    "set with the writes of slot 3.", plans)
 
 
 def case_codeblocks():
@@ -199,13 +209,27 @@ def case_pair3():
         SlotPlan(slot_cfg(3, carrier(MOD_QPSK, 4, 31, 1, 1),
                           off(),
                           carrier(MOD_256QAM, 4, 66, 3, 3)), 2),
+        SlotPlan(slot_cfg(1, off(),
+                          carrier(MOD_QPSK, 1, 10, 1, 1),
+                          off()), 3),
+        SlotPlan(slot_cfg(5, off(),
+                          off(),
+                          carrier(MOD_QPSK, 4, 54, 15, 2)), 4),
+        SlotPlan(slot_cfg(1, carrier(MOD_QPSK, 1, 0, 32, 2),
+                          off(),
+                          off()), 5),
     ]
-    spec = CaseSpec("pair3", 106, "Three back-to-back slots whose bundles fall in weight-store "
-                    "pair 3 (rows 768 to 1023) from both halves, with 4 layers so that the "
-                    "equalizer reads every cycle. Consecutive slots use opposite halves, and "
-                    "every slot has bundles in pair 3 whichever half it takes, so the engine's "
-                    "writes of slot n+1 meet the equalizer's reads of slot n on pair 3. Bundle "
-                    "68 is in slots 1 and 2.", plans)
+    spec = CaseSpec("pair3", 106, "Back-to-back slots whose bundles fall in weight-store "
+                    "pair 3 (rows 768 to 1023) from both halves. In slots 0 to 2 every carrier has "
+                    "4 layers so that the equalizer reads every cycle. Consecutive slots use "
+                    "opposite halves, and each of these slots has bundles in pair 3 whichever half "
+                    "it takes, so the engine's writes of slot n+1 meet the equalizer's reads of "
+                    "slot n on pair 3. Bundle 68 is in slots 1 and 2. Slot 3 is a short slot in "
+                    "half 1, so that slot 4 takes half 0 with carrier 2 at QPSK and 4 layers on "
+                    "bundles 54 to 68, all of its rows in pair 3, while the engine writes slot 5's "
+                    "carrier 0 bundles 0 to 31 in half 1, all in pair 3 too. QPSK at 4 layers "
+                    "has the longest latency of the equalizer, so this is the worst case of "
+                    "the latency bound.", plans)
     for seq, plan in enumerate(plans):
         for half in (0, 1):
             rows = []
@@ -244,6 +268,17 @@ def case_reset():
                     "other slots, so any whole slot after a reset can be checked.", plans)
 
 
+def case_core_reset():
+    c0 = carrier(MOD_16QAM, 2, 0, 1, 2)
+    c2 = carrier(MOD_64QAM, 3, 20, 1, 3)
+    cfg = slot_cfg(3, c0, off(), c2)
+    plans = [SlotPlan(cfg.copy(), number % 8) for number in range(14)]
+    return CaseSpec("core_reset", 111, "Fourteen back-to-back short slots with one "
+                    "configuration, one bundle on each of two carriers, for a series of core "
+                    "resets in mid-traffic. The expected beats of a slot do not depend on other "
+                    "slots, so any whole slot after a reset can be checked.", plans)
+
+
 def case_tlasterr():
     plans = [
         SlotPlan(slot_cfg(2, carrier(MOD_16QAM, 2, 3, 2, 2),
@@ -266,14 +301,14 @@ def case_tlasterr():
 
 
 CASES = [case_smoke, case_workload, case_mods, case_cfgchange, case_codeblocks, case_pair3,
-         case_backpressure, case_reset, case_tlasterr, case_qam256]
+         case_backpressure, case_reset, case_core_reset, case_tlasterr, case_qam256]
 
 
 # traffic
 
-def bundle_traffic(rng, spec, plan, c, b):
+def bundle_traffic(rng, spec, plan, cfg, c, b):
     options = plan.bundle_overrides.get((c, b), {})
-    layers = options.get("channel_layers", plan.cfg.carriers[c].layers)
+    layers = options.get("channel_layers", cfg.carriers[c].layers)
     return scenario.random_bundle(rng, layers, options.get("noise", spec.noise),
                                   options.get("interferers", spec.interferers),
                                   channel_rms=options.get("channel_rms", spec.channel_rms),
@@ -284,14 +319,13 @@ def random_bits(rng, bits):
     return int.from_bytes(rng.bytes((bits + 7) // 8), "little") & ((1 << bits) - 1)
 
 
-def slot_traffic(rng, spec, plan):
-    cfg = plan.cfg
+def slot_traffic(rng, spec, plan, cfg):
     slot = plan.slot_number
     order = model.channel_order(cfg)
     bundles = {}
     ch = []
     for index, (c, b) in enumerate(order):
-        bundle = bundle_traffic(rng, spec, plan, c, b)
+        bundle = bundle_traffic(rng, spec, plan, cfg, c, b)
         bundles[(c, b)] = bundle
         if spec.ignored_fields:
             diagonal_q = [int(v) for v in rng.integers(-32768, 32768, size=8)]
@@ -362,6 +396,7 @@ def write_case(spec, folder):
         info.append("")
 
     previous = None
+    applied = None
     totals = {"ch": 0, "iq": 0, "llr": 0, "res": 0}
     engine_cycles = []
     equalizer_cycles = []
@@ -371,9 +406,13 @@ def write_case(spec, folder):
         previous = plan.cfg
         for address, value in writes:
             cfg_lines.append(hex_line((seq << 44) | (address << 32) | value, 52))
+        refused = not model.map_in_range(plan.cfg)
+        applied = model.applied_config(plan.cfg, applied)
+        if applied is None:
+            raise ValueError("case %s: the APPLY of slot 0 is refused" % spec.name)
 
-        ch, iq = slot_traffic(rng, spec, plan)
-        result = model.process_slot(plan.cfg, ch, iq)
+        ch, iq = slot_traffic(rng, spec, plan, applied)
+        result = model.process_slot(applied, ch, iq)
 
         for stream, flip_seq, index in spec.tlast_flips:
             if flip_seq != seq:
@@ -390,7 +429,7 @@ def write_case(spec, folder):
             llr_lines.append(hex_line((seq << 86) | (tlast << 85) | (tuser << 72) | (tkeep << 64)
                                       | tdata, 94))
 
-        cfg = plan.cfg
+        cfg = applied
         res = sum(model.carrier_res(cfg.carriers[c]) for c in model.enabled_carriers(cfg))
         cycles = sum(model.carrier_res(cfg.carriers[c]) * cfg.carriers[c].layers
                      for c in model.enabled_carriers(cfg)) * cfg.symbols
@@ -398,6 +437,10 @@ def write_case(spec, folder):
         equalizer_cycles.append(cycles)
         iq_counts.append(len(iq))
         info.append("Slot %d (slot number %d), register writes %d:" % (seq, plan.slot_number, len(writes)))
+        if refused:
+            info.append("  APPLY refused, the working set has a bundle map out of range:")
+            info.extend("  " + line for line in slot_summary(plan.cfg))
+            info.append("  the slot runs on the set applied before:")
         info.extend(slot_summary(cfg))
         info.append("  channel beats %d-%d, IQ beats %d-%d, LLR beats %d-%d"
                     % (totals["ch"], totals["ch"] + len(ch) - 1, totals["iq"],

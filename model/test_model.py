@@ -201,6 +201,17 @@ def test_slot_end_to_end():
     assert sum(last_flags) == cfg.symbols * 2 and last_flags[-1] == 1
 
 
+def test_bundle_map_range():
+    cfg = model.SlotConfig()
+    assert model.map_in_range(cfg)
+    for first, count, good in ((68, 1, True), (0, 69, True), (60, 9, True), (60, 10, False),
+                               (5, 0, False), (68, 60, False)):
+        bad = cfg.copy()
+        bad.carriers[1] = model.CarrierConfig(False, 1, model.MOD_QPSK, first, count)
+        assert model.map_in_range(bad) == good, (first, count)
+        assert model.applied_config(bad, cfg) is (bad if good else cfg)
+
+
 if __name__ == "__main__":
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     for test in tests:

@@ -490,6 +490,17 @@ def register_values(cfg):
 RESET_CONFIG = SlotConfig()
 
 
+def map_in_range(cfg):
+    """Whether every carrier's BUNDLE_MAP, enabled or not, lets CTRL be written."""
+    return all(1 <= c.bundle_count and c.bundle_first + c.bundle_count <= BUNDLES
+               for c in cfg.carriers)
+
+
+def applied_config(working, applied):
+    """The set a write of APPLY leaves applied: the working set, or the old set if it is refused."""
+    return working if map_in_range(working) else applied
+
+
 def register_writes(cfg, previous=None):
     """Writes that take the working set from previous (all registers when None) to cfg."""
     old = dict(register_values(previous)) if previous is not None else {}
@@ -761,13 +772,18 @@ def read_case(folder):
 def replay_case(folder):
     """Runs the model on a case's register writes and input beats.
 
-    Returns the case and the expected output beats by sequential slot.
+    Returns the case and the expected output beats by sequential slot. A slot
+    whose working set has a bundle map out of range runs on the set applied
+    before it, because its write of APPLY is refused.
     """
     case = read_case(folder)
     registers = {}
+    applied = None
     expected = []
     for seq in range(case["counts"][4]):
         registers.update(case["writes"][seq])
-        cfg = config_from_registers(registers)
-        expected.append(process_slot(cfg, case["ch"][seq], case["iq"][seq]).llr)
+        applied = applied_config(config_from_registers(registers), applied)
+        if applied is None:
+            raise ValueError("%s: slot 0 has no applied configuration" % folder)
+        expected.append(process_slot(applied, case["ch"][seq], case["iq"][seq]).llr)
     return case, expected

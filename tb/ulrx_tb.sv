@@ -17,7 +17,7 @@ module ulrx_tb;
   localparam real APB_DRIVE_NS = 1.0;
   localparam int APB_WAIT_LIMIT = 16;
   localparam int APB_SYNC_EDGES = 2;
-  localparam int RESET_LAG_EDGES = 3;
+  localparam int RESET_LAG_EDGES = 2;
   localparam int RISE_HOLD_EDGES = 5;
   localparam int WAIT_FOR_APPLY_READS = 20;
   localparam int ENGINE_LIMIT_CYCLES = 480;
@@ -26,6 +26,10 @@ module ulrx_tb;
   localparam int LONG_RESET_EDGES = 16;
   localparam int SHORT_RESET_EDGES = 3;
   localparam int SHORT_RESET_DELAY = 132;
+  localparam int BUNDLES = 69;
+  localparam int LATENCY_LIMIT = 15;
+  localparam int RE_SPREAD_LIMIT = 4;
+  localparam int RE_SPREAD_STALLS = 2;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -146,6 +150,8 @@ module ulrx_tb;
   int          slot_first_llr [0:SLOT_MAX];
   int          slot_res [0:SLOT_MAX-1];
   logic [31:0] slot_regs [0:SLOT_MAX-1][0:REGS-1];
+  bit          slot_refused [0:SLOT_MAX-1];
+  int          llr_position [0:LLR_MAX-1];
   real         slot_start_ns [0:SLOT_MAX];
   real         slot_end_ns [0:SLOT_MAX];
 
@@ -172,6 +178,17 @@ module ulrx_tb;
   int    beats_since_reset;
   int    last_seq_seen;
   int    core_resets;
+  int    open_resets;
+  longint llr_edge;
+  longint ready_low_edge;
+  longint pair3_take_edge;
+  longint beat_edges [0:7];
+  logic [11:0] channel_last_user;
+  int    spread_max [0:1][0:3][0:3];
+  int    spread_count [0:1][0:3][0:3];
+  real   first_take_ns;
+  string first_take;
+  string reset_ports;
   int    apb_resets;
   int    resync_slot;
   int    ch_index;
@@ -284,6 +301,20 @@ module ulrx_tb;
 
   function automatic int slot_symbols(int slot);
     return int'(slot_regs[slot][0][3:0]);
+  endfunction
+
+  // A write to CTRL is refused while a carrier's BUNDLE_MAP, enabled or not,
+  // has COUNT 0 or FIRST + COUNT above 69; "" when every map is in range.
+  function automatic string map_error(logic [31:0] regs [0:REGS-1]);
+    for (int c = 0; c < 3; c++) begin
+      int first;
+      int count;
+      first = int'(regs[2 + 5 * c][6:0]);
+      count = int'(regs[2 + 5 * c][14:8]);
+      if (count == 0 || first + count > BUNDLES)
+        return $sformatf("BUNDLE_MAP[%0d] FIRST %0d COUNT %0d", c, first, count);
+    end
+    return "";
   endfunction
 
   // apb master
@@ -521,6 +552,11 @@ module ulrx_tb;
       slot_first_llr[s] = k;
     end
 
+    // beat of each LLR entry within its carrier's symbol
+    for (k = 0; k < llr_count; k++)
+      llr_position[k] = (k == 0 || llr_mem[k - 1][85] || llr_mem[k - 1][93:86] != llr_mem[k][93:86])
+                        ? 0 : llr_position[k - 1] + 1;
+
     // configuration of each slot and the LLR beats it must give
     for (int r = 0; r < REGS; r++)
       state[r] = reg_reset(r);
@@ -532,8 +568,11 @@ module ulrx_tb;
           fail($sformatf("cfg.hex entry %0d writes %h, which is not in the working set", k, cfg_mem[k][43:32]));
         state[index] = cfg_mem[k][31:0];
       end
+      slot_refused[s] = map_error(state) != "";
+      if (slot_refused[s] && s == 0)
+        fail($sformatf("case %s refuses the APPLY of slot 0 (%s)", case_name, map_error(state)));
       for (int r = 0; r < REGS; r++)
-        slot_regs[s][r] = state[r];
+        slot_regs[s][r] = slot_refused[s] ? slot_regs[s - 1][r] : state[r];
       slot_res[s] = 0;
       expected_beats = 0;
       for (int c = 0; c < 3; c++) begin
@@ -592,6 +631,14 @@ module ulrx_tb;
               changes++;
         if (changes < 2)
           fail($sformatf("case %s changes MOD or LAYERS between slots only %0d times", case_name, changes));
+        changes = 0;
+        for (int s = 1; s + 1 < slot_count; s++)
+          if (slot_refused[s] && !slot_refused[s + 1])
+            for (int c = 0; c < 3; c++)
+              if (carrier_on(s + 1, c) && carrier_first(s + 1, c) + carrier_count(s + 1, c) == BUNDLES)
+                changes++;
+        if (changes == 0)
+          fail($sformatf("case %s has no refused APPLY followed by an applied map that ends on bundle 68", case_name));
       end
       "codeblocks": begin
         int both;
@@ -629,10 +676,21 @@ module ulrx_tb;
         if (reaching < 2 || !last_bundle)
           fail($sformatf("case %s reaches pair 3 from both halves in %0d slots (needs 2) and bundle 68 %s",
                          case_name, reaching, last_bundle ? "is used" : "is not used"));
+
+        // latency worst case: QPSK at 4 layers read from pair 3 in half 0
+        // while the engine writes carrier 0's bundles 0 to 31 in half 1
+        reaching = 0;
+        for (int s = 0; s + 1 < slot_count; s++)
+          if (carrier_on(s, 2) && carrier_mod(s, 2) == 0 && carrier_layers(s, 2) == 4 && carrier_first(s, 2) == 54
+              && carrier_count(s, 2) == 15 && carrier_on(s + 1, 0) && carrier_first(s + 1, 0) == 0
+              && carrier_count(s + 1, 0) == 32)
+            reaching++;
+        if (reaching == 0)
+          fail($sformatf("case %s lacks the latency worst case on pair 3", case_name));
       end
       "core_reset": begin
-        if (slot_count < 6)
-          fail($sformatf("case %s needs at least 6 slots", case_name));
+        if (slot_count < 14)
+          fail($sformatf("case %s needs at least 14 slots", case_name));
       end
       "apb_reset", "core_stall": begin
         if (slot_count < 4)
@@ -661,6 +719,29 @@ module ulrx_tb;
     fail($sformatf("write of %h to %h refused 4 times", data, address));
   endtask
 
+  // A working set with a bundle map out of range is never applied, so the
+  // slot runs on the set committed before. The refusal is checked while
+  // earlier slots are still in flight.
+  task automatic apply_refused(input int slot);
+    logic [31:0] status;
+    logic error;
+    int in_flight;
+    read_expect(ADDR_STATUS, 32'h6, 1'b0, $sformatf("STATUS before the APPLY of slot %0d", slot));
+    apb_write(ADDR_CTRL, 32'h1, error);
+    if (!error)
+      fail($sformatf("APPLY of slot %0d with %s was not refused", slot, map_error(mirror)));
+    read_expect(ADDR_CTRL, 32'h0, 1'b0, $sformatf("CTRL after the refused APPLY of slot %0d", slot));
+    read_expect(ADDR_STATUS, 32'h6, 1'b0, $sformatf("STATUS after the refused APPLY of slot %0d", slot));
+    for (int r = 0; r < REGS; r++)
+      read_expect(reg_address(r), mirror[r] & reg_mask(r), 1'b0,
+                  $sformatf("%s after the refused APPLY of slot %0d", reg_name(r), slot));
+    in_flight = int'(llr_mem[exp_index][93:86]);
+    if (exp_index >= slot_first_llr[slot])
+      fail($sformatf("APPLY of slot %0d refused with no earlier slot in flight", slot));
+    $display("slot %0d: APPLY with %s refused while LLR beat %0d of case slot %0d is due",
+             slot, map_error(mirror), exp_index, in_flight);
+  endtask
+
   // configuration transfer before a slot's first channel beat
   task automatic restore_working_set();
     for (int r = 0; r < REGS; r++)
@@ -686,8 +767,12 @@ module ulrx_tb;
       write_config(cfg_mem[k][43:32], cfg_mem[k][31:0]);
       mirror[reg_index(cfg_mem[k][43:32])] = cfg_mem[k][31:0];
     end
-    write_config(ADDR_CTRL, 32'h1);
-    poll_ctrl_idle($sformatf("configuration of slot %0d", slot));
+    if (slot_refused[slot])
+      apply_refused(slot);
+    else begin
+      write_config(ADDR_CTRL, 32'h1);
+      poll_ctrl_idle($sformatf("configuration of slot %0d", slot));
+    end
     apb_unlock();
   endtask
 
@@ -936,6 +1021,57 @@ module ulrx_tb;
                      beat[81], beat[84:82], beat[85]);
   endfunction
 
+  // RE spread, measured in every run and checked in mods
+  // The last LLR of an RE leaves at most RE_SPREAD_LIMIT cycles after its
+  // first, with m_llr_tready high over the RE's flight, and up to
+  // RE_SPREAD_STALLS cycles later where weight writes on store pair 3 may have
+  // stalled the read issue. The
+  // ports do not show the half, so every bundle that has pair-3 rows in either
+  // half opens a window of ENGINE_LIMIT_CYCLES from its first channel beat.
+  function automatic bit may_write_pair3(logic [11:0] user);
+    return (user[4:3] == 2'd0 && user[11:5] <= 7'd31) || (user[4:3] == 2'd2 && user[11:5] >= 7'd54);
+  endfunction
+
+  task automatic check_re_spread(input int seq, input logic [93:0] expected);
+    int carrier;
+    int modulation;
+    int per_re;
+    int position;
+    carrier = int'(expected[73:72]);
+    modulation = carrier_mod(seq, carrier);
+    per_re = 2 * (modulation + 1) * carrier_layers(seq, carrier);
+    position = llr_position[exp_index];
+    beat_edges[position % 8] = llr_edge;
+    for (int re = (8 * position + 8) / per_re - 1; re >= 0 && (re + 1) * per_re - 1 >= 8 * position; re--) begin
+      int first_beat;
+      int spread;
+      int limit;
+      bit window;
+      first_beat = re * per_re / 8;
+      if (ready_low_edge >= beat_edges[first_beat % 8] - LATENCY_LIMIT)
+        continue;
+      spread = int'(llr_edge - beat_edges[first_beat % 8]);
+      window = pair3_take_edge + longint'(ENGINE_LIMIT_CYCLES + LATENCY_LIMIT) >= beat_edges[first_beat % 8];
+      limit = RE_SPREAD_LIMIT + (window ? RE_SPREAD_STALLS : 0);
+      if (spread > spread_max[window][modulation][carrier_layers(seq, carrier) - 1])
+        spread_max[window][modulation][carrier_layers(seq, carrier) - 1] = spread;
+      spread_count[window][modulation][carrier_layers(seq, carrier) - 1]++;
+      if (spread > limit && test_name == "mods")
+        fail($sformatf("RE %0d of carrier %0d symbol %0d (case slot %0d, MOD %0d, %0d layers): last LLR %0d cycles after the first, limit %0d %s",
+                       re, carrier, int'(expected[77:74]), seq, modulation, carrier_layers(seq, carrier), spread, limit,
+                       window ? "in a pair-3 write window" : "outside pair-3 write windows"));
+    end
+  endtask
+
+  task automatic report_re_spread();
+    string names [4] = '{"QPSK", "16QAM", "64QAM", "256QAM"};
+    for (int m = 0; m < 4; m++)
+      for (int l = 0; l < 4; l++)
+        if (spread_count[0][m][l] + spread_count[1][m][l] > 0)
+          $display("RE spread %-6s %0d layers: max %0d cycles over %0d REs outside pair-3 write windows, max %0d over %0d REs inside",
+                   names[m], l + 1, spread_max[0][m][l], spread_count[0][m][l], spread_max[1][m][l], spread_count[1][m][l]);
+  endtask
+
   task automatic check_llr_beat();
     logic [93:0] expected;
     logic [85:0] got;
@@ -955,6 +1091,7 @@ module ulrx_tb;
       fail($sformatf("LLR beat %0d (case slot %0d, beat %0d of its symbol) mismatch\n  expected %s\n  got      %s",
                      exp_index, seq, exp_index - first, describe_beat(expected[85:0]), describe_beat(got)));
     end
+    check_re_spread(seq, expected);
     if (seq != last_seq_seen) begin
       slot_start_ns[seq] = $realtime;
       last_seq_seen = seq;
@@ -977,6 +1114,14 @@ module ulrx_tb;
     logic [85:0] beat;
     string held;
     beat = {m_llr_tlast, m_llr_tuser, m_llr_tkeep, m_llr_tdata};
+    llr_edge++;
+    if (m_llr_tready !== 1'b1)
+      ready_low_edge = llr_edge;
+    if (s_ch_tvalid && s_ch_tready) begin
+      if (s_ch_tuser[11:0] != channel_last_user && may_write_pair3(s_ch_tuser[11:0]))
+        pair3_take_edge = llr_edge;
+      channel_last_user = s_ch_tuser[11:0];
+    end
 
     // reset ages
     if (rst_n) begin
@@ -991,18 +1136,32 @@ module ulrx_tb;
         core_waits = 1'b1;
     end
 
+    // Edges up to e2 of a core reset may still move beats, e3 and later must not.
+    if (reset_check_on && !rst_n && core_low_edges <= RESET_LAG_EDGES + 1) begin
+      reset_ports = {reset_ports, $sformatf(" e%0d iq %b%b ch %b%b llr %b%b;", core_low_edges, s_iq_tvalid, s_iq_tready,
+                                            s_ch_tvalid, s_ch_tready, m_llr_tvalid, m_llr_tready)};
+      if (core_low_edges == RESET_LAG_EDGES && (s_iq_tready === 1'b1 || s_ch_tready === 1'b1 || m_llr_tvalid === 1'b1))
+        open_resets++;
+    end
+    if (rst_n && first_take_ns < 0.0 && ((s_iq_tvalid && s_iq_tready) || (s_ch_tvalid && s_ch_tready))) begin
+      first_take_ns = $realtime;
+      first_take = (s_ch_tvalid && s_ch_tready) ? "channel" : "IQ";
+    end
+
     // ports held
     held = "";
     if (!core_ports_follow())
-      held = $sformatf("rst_n low for %0d edges", core_low_edges);
+      held = $sformatf("edge e%0d of core reset %0d (rst_n sampled low %0d times)", core_low_edges, core_resets,
+                       core_low_edges);
     else if (rst_n && core_high_edges <= RISE_HOLD_EDGES)
       held = $sformatf("edge %0d after rst_n rose", core_high_edges);
     else if (rst_n && core_waits)
       held = "no APPLY since a core reset without a valid applied set";
     if (reset_check_on) begin
       if (held != "" && (s_iq_tready !== 1'b0 || s_ch_tready !== 1'b0 || m_llr_tvalid !== 1'b0))
-        fail($sformatf("%s, but s_iq_tready %b s_ch_tready %b m_llr_tvalid %b",
-                       held, s_iq_tready, s_ch_tready, m_llr_tvalid));
+        fail($sformatf("%s, but s_iq_tready %b s_ch_tready %b m_llr_tvalid %b, handshakes iq %b ch %b llr %b",
+                       held, s_iq_tready, s_ch_tready, m_llr_tvalid, s_iq_tvalid && s_iq_tready,
+                       s_ch_tvalid && s_ch_tready, m_llr_tvalid && m_llr_tready));
       if (rst_n && $isunknown({s_iq_tready, s_ch_tready, m_llr_tvalid}))
         fail("unknown s_iq_tready, s_ch_tready or m_llr_tvalid after reset");
       if (rst_n && m_llr_tvalid === 1'b1 && $isunknown(beat))
@@ -1076,17 +1235,28 @@ module ulrx_tb;
       @(posedge clk);
   endtask
 
-  // Asserts rst_n while both input streams offer a beat and checks that both
-  // still offer one in the first cycle after it rises. The LLR check stops
+  // Asserts rst_n at a fraction of the period after an edge, while both input
+  // streams offer a beat, m_llr_tready is high and the port that open names
+  // ("channel", "IQ" or "LLR") is ready or valid, and checks that both streams
+  // still offer a beat in the first cycle after it rises. The LLR check stops
   // when the reset acts and starts again at the first whole slot.
-  task automatic core_reset_pulse(input string label, input int edges);
+  function automatic bit port_open(input string open);
+    case (open)
+      "channel": return s_ch_tready === 1'b1;
+      "IQ": return s_iq_tready === 1'b1;
+      "LLR": return m_llr_tvalid === 1'b1;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  task automatic core_reset_pulse(input string label, input int edges, input real offset, input string open);
     int waited;
     waited = 0;
     @(posedge clk);
-    #(period_ns * 0.3);
-    while (!(s_iq_tvalid && s_ch_tvalid)) begin
+    #(period_ns * offset);
+    while (!(s_iq_tvalid && s_ch_tvalid && (m_llr_tready || llr_hold) && port_open(open))) begin
       @(posedge clk);
-      #(period_ns * 0.3);
+      #(period_ns * offset);
       waited++;
       if (waited > IDLE_LIMIT)
         fail($sformatf("%s: both input streams never offered a beat at once", label));
@@ -1094,16 +1264,51 @@ module ulrx_tb;
     resync_pending = 1'b1;
     core_resets++;
     early_beats = 0;
-    $display("core reset %0d (%s) at LLR beat %0d, channel beat %0d, IQ beat %0d",
-             core_resets, label, exp_index, ch_index, iq_index);
+    reset_ports = "";
+    $display("core reset %0d (%s) at %0.0f%% of the period%s, LLR beat %0d, channel beat %0d, IQ beat %0d",
+             core_resets, label, 100.0 * offset, (open == "") ? "" : {" with the ", open, " port open"},
+             exp_index, ch_index, iq_index);
     rst_n = 1'b0;
     repeat (edges)
       @(posedge clk);
     #(period_ns * 0.4);
     rst_n = 1'b1;
+    first_take_ns = -1.0;
+    $display("core reset %0d ports (valid, ready):%s", core_resets, reset_ports);
     @(posedge clk);
     if (s_iq_tvalid !== 1'b1 || s_ch_tvalid !== 1'b1)
       fail($sformatf("%s: no transfer offered in the first cycle after rst_n rose", label));
+    check_reload_first(label);
+  endtask
+
+  // The reload is requested when APPLY turns pending, so a STATUS read with
+  // neither the pending nor the configured bit set dates the request after its
+  // sampling edge. A beat taken at or before that edge was not held.
+  task automatic check_reload_first(input string label);
+    logic [31:0] data;
+    logic error;
+    real rise_ns;
+    real idle_ns;
+    rise_ns = $realtime;
+    idle_ns = -1.0;
+    apb_lock();
+    for (int k = 0; k < 200 && data[1] !== 1'b1; k++) begin
+      apb_read(ADDR_STATUS, data, error);
+      if (error)
+        fail($sformatf("%s: STATUS read returned apb_pslverr", label));
+      if (data[1:0] === 2'b00)
+        idle_ns = $realtime - APB_DRIVE_NS;
+    end
+    apb_unlock();
+    if (data[1] !== 1'b1)
+      fail($sformatf("%s: no configuration committed 200 STATUS reads after rst_n rose", label));
+    if (idle_ns < 0.0)
+      fail($sformatf("%s: STATUS never read the core unconfigured with no reload pending after rst_n rose", label));
+    if (first_take_ns >= 0.0 && first_take_ns <= idle_ns)
+      fail($sformatf("%s: %s beat taken at %.3f ns, before the reload was requested (STATUS 0 at %.3f ns)",
+                     label, first_take, first_take_ns, idle_ns));
+    $display("%s: no reload requested %.1f ns after rst_n rose, first beat taken %s", label, idle_ns - rise_ns,
+             first_take_ns < 0.0 ? "after the commit" : $sformatf("%.1f ns after it", first_take_ns - rise_ns));
   endtask
 
   task automatic check_resumed(input string label);
@@ -1121,25 +1326,38 @@ module ulrx_tb;
   // scenarios
   // The first reset lasts three edges, too few to flush the engine's
   // pipelines, and comes while the LDL of the first bundle's R is computed;
-  // the bundle after it must take none of the words left behind. Before the
-  // second reset the working set is changed and not applied, so the slots
+  // the bundle after it must take none of the words left behind. The others
+  // come early in a slot's LLRs, each at its own point of the clock period.
+  // Before the third the working set is changed and not applied, so the slots
   // after it match the model only if the core reloads the applied set.
   task automatic scenario_core_reset();
     logic [31:0] data;
     logic error;
+    real offsets [5] = '{0.1, 0.3, 0.5, 0.7, 0.9};
+    string ports [5] = '{"", "channel", "IQ", "LLR", "channel"};
     while (first_bundle_cycle < 0 || cycle < first_bundle_cycle + longint'(SHORT_RESET_DELAY))
       @(posedge clk);
-    core_reset_pulse("short, in the weights of the first bundle", SHORT_RESET_EDGES);
+    core_reset_pulse("short, in the weights of the first bundle", SHORT_RESET_EDGES, offsets[0], "");
     check_resumed("short core reset");
-    wait_llr_index((slot_first_llr[resync_slot + 2] + slot_first_llr[resync_slot + 3]) / 2);
-    apb_lock();
-    apb_transfer(1'b0, reg_address(1), 32'h0, 4'hF, data, error, 1'b0);
-    apb_transfer(1'b1, reg_address(1), data ^ 32'h6, 4'hF, data, error, 1'b0);
-    if (error)
-      fail("working-set write before the core reset returned apb_pslverr");
-    apb_unlock();
-    core_reset_pulse("mid-traffic", LONG_RESET_EDGES);
-    check_resumed("mid-traffic core reset");
+    for (int k = 1; k < 5; k++) begin
+      if (resync_slot + 3 >= slot_count)
+        fail($sformatf("case %s has too few slots for core reset %0d", case_name, k + 1));
+      wait_llr_index(slot_first_llr[resync_slot + 2] + 16);
+      if (k == 2) begin
+        apb_lock();
+        apb_transfer(1'b0, reg_address(1), 32'h0, 4'hF, data, error, 1'b0);
+        apb_transfer(1'b1, reg_address(1), data ^ 32'h6, 4'hF, data, error, 1'b0);
+        if (error)
+          fail("working-set write before the core reset returned apb_pslverr");
+        apb_unlock();
+      end
+      core_reset_pulse("mid-traffic", (k == 3) ? SHORT_RESET_EDGES : LONG_RESET_EDGES, offsets[k], ports[k]);
+      check_resumed($sformatf("core reset %0d", k + 1));
+    end
+    if (open_resets == 0)
+      fail($sformatf("no core reset found a port open at its edge e%0d, so the hold from e%0d was never tested",
+                     RESET_LAG_EDGES, RESET_LAG_EDGES + 1));
+    $display("%0d of %0d core resets found a port open at their edge e%0d", open_resets, core_resets, RESET_LAG_EDGES);
   endtask
 
   // Hold the LLR stream until the IQ stream backs up, so that every unit
@@ -1160,7 +1378,7 @@ module ulrx_tb;
     end
     if (m_llr_tvalid !== 1'b1)
       fail("no LLR beat waiting while the LLR stream is held");
-    core_reset_pulse("stalled", LONG_RESET_EDGES);
+    core_reset_pulse("stalled", LONG_RESET_EDGES, 0.3, "");
     repeat (40)
       @(posedge clk);
     llr_hold = 1'b0;
@@ -1218,6 +1436,7 @@ module ulrx_tb;
       @(posedge clk);
     if (beats_checked == 0)
       fail("no LLR beat was checked");
+    report_re_spread();
     $display("%0d LLR beats checked, %0d core resets, %0d APB resets", beats_checked, core_resets, apb_resets);
   endtask
 
@@ -1269,6 +1488,30 @@ module ulrx_tb;
     poll_ctrl_idle(label);
     poll_status(1, 1'b1, label);
     read_expect(ADDR_STATUS, 32'h6, 1'b0, {label, ", STATUS with the core configured"});
+  endtask
+
+  // A refused write to CTRL leaves CTRL, STATUS and the working set as they were.
+  task automatic write_ctrl(input logic [31:0] data, input logic [31:0] working [0:REGS-1],
+                            input string label);
+    logic [31:0] status;
+    logic error;
+    string broken;
+    broken = map_error(working);
+    if (broken == "") begin
+      write_ok(ADDR_CTRL, data);
+      if (data[0])
+        poll_ctrl_idle(label);
+      return;
+    end
+    apb_read(ADDR_STATUS, status, error);
+    apb_write(ADDR_CTRL, data, error);
+    if (!error)
+      fail($sformatf("%s: write of %h to CTRL with %s was not refused", label, data, broken));
+    read_expect(ADDR_CTRL, 32'h0, 1'b0, {label, ", CTRL after the refused write"});
+    read_expect(ADDR_STATUS, status, 1'b0, {label, ", STATUS after the refused write"});
+    for (int r = 0; r < REGS; r++)
+      read_expect(reg_address(r), working[r], 1'b0, {label, ", ", reg_name(r), " after the refused write"});
+    $display("%s: write of %h to CTRL refused with %s", label, data, broken);
   endtask
 
   // register run
@@ -1331,7 +1574,7 @@ module ulrx_tb;
     apb_write(ADDR_STATUS, 32'hFFFF_FFFF, error);
     poll_status(0, 1'b0, "STATUS after a write");
     read_expect(ADDR_STATUS, 32'h6, 1'b0, "STATUS after a write");
-    write_ok(ADDR_CTRL, 32'hFFFF_FFFE);
+    write_ctrl(32'hFFFF_FFFE, expected, "random working set");
     read_expect(ADDR_CTRL, 32'h0, 1'b0, "CTRL after writing unused bits");
 
     // unmapped addresses
@@ -1343,6 +1586,36 @@ module ulrx_tb;
     end
     for (int r = 0; r < REGS; r++)
       read_expect(reg_address(r), expected[r], 1'b0, {reg_name(r), " after unmapped writes"});
+
+    // bundle maps at and past their range, on disabled and enabled carriers
+    write_ctrl(32'h1, expected, "random working set");
+    for (int c = 0; c < 3; c++) begin
+      expected[1 + 5 * c] = 32'h0;
+      write_ok(reg_address(1 + 5 * c), expected[1 + 5 * c]);
+      expected[2 + 5 * c] = 32'h0000_0100 | 32'(20 * c);
+      write_ok(reg_address(2 + 5 * c), expected[2 + 5 * c]);
+    end
+    expected[7] = 32'h0000_0005;
+    write_ok(reg_address(7), expected[7]);
+    write_ctrl(32'h1, expected, "COUNT 0 on disabled carrier 1");
+    expected[6] = 32'h0000_0001;
+    expected[7] = 32'h0000_0105;
+    expected[11] = 32'h0000_0001;
+    expected[12] = 32'h0000_0A3C;
+    write_ok(reg_address(6), expected[6]);
+    write_ok(reg_address(7), expected[7]);
+    write_ok(reg_address(11), expected[11]);
+    write_ok(reg_address(12), expected[12]);
+    write_ctrl(32'h1, expected, "FIRST 60 COUNT 10 on enabled carrier 2");
+    expected[12] = 32'h0000_093C;
+    write_ok(reg_address(12), expected[12]);
+    expected[2] = 32'h0000_4500;
+    write_ok(reg_address(2), expected[2]);
+    if (map_error(expected) != "")
+      fail({"bench error, the directed maps break the range: ", map_error(expected)});
+    write_ctrl(32'h1, expected, "FIRST + COUNT = 69");
+    poll_ctrl_idle("APPLY of maps that end on bundle 68");
+    read_expect(ADDR_STATUS, 32'h6, 1'b0, "STATUS after maps that end on bundle 68");
 
     // APPLY pending while the core is held in reset
     core_reset_set(1'b0);
@@ -1479,7 +1752,7 @@ module ulrx_tb;
         llr_stall_permille = 8;
         gap_percent = 30;
       end
-      "core_reset": case_name = "reset";
+      "core_reset": case_name = "core_reset";
       "core_stall": case_name = "mods";
       "apb_reset": case_name = "reset";
       "cfgchange": begin
@@ -1517,6 +1790,20 @@ module ulrx_tb;
     beats_since_reset = 0;
     last_seq_seen = -1;
     core_resets = 0;
+    open_resets = 0;
+    llr_edge = 0;
+    ready_low_edge = -1;
+    pair3_take_edge = -longint'(ENGINE_LIMIT_CYCLES + LATENCY_LIMIT + 1);
+    channel_last_user = '1;
+    foreach (beat_edges[k])
+      beat_edges[k] = -1;
+    foreach (spread_max[w, m, l]) begin
+      spread_max[w][m][l] = -1;
+      spread_count[w][m][l] = 0;
+    end
+    first_take_ns = -1.0;
+    first_take = "";
+    reset_ports = "";
     apb_resets = 0;
     resync_slot = 0;
     ch_index = 0;
