@@ -255,19 +255,83 @@ puts [format "cts: %d port registers, %d raised a level and %d of them back, %d 
     [llength $port_registers] $raised $returned $padded [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 # insertion delay
-# The neighbours balance to 380 ps, so a shorter core tree is delayed at its root by buffers until its
-# mean latency at the slow corner lies between 360 and 380 ps. The estimate reads about 8 ps longer than
-# extraction, so the loop stops at 370 ps.
+# The neighbours balance to 380 ps, so a shorter core tree is delayed at its root by BUFx4 buffers and
+# then one trim buffer, whose cell is chosen among the allowed buffers for the mean latency at the slow
+# corner nearest the target. The estimate reads 6 to 9 ps longer than extraction after routing (route-8:
+# 371.0 ps here, 361.8 and 364.8 ps routed), so the target is 388 ps. A trim buffer adds 16 to 38 ps, so
+# the coarse buffers leave that much.
+proc root_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 3 [get_pins $pin] }
+    regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late
+    expr {($early + $late) / 2}
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    return $loads
+}
+
+proc root_chain {} {
+    set chain {}
+    set loads [net_loads [[ord::get_db_block] findNet clk]]
+    while {[llength $loads] == 1} {
+        set inst [lindex $loads 0]
+        lappend chain [[$inst getMaster] getName]
+        if {![string match clock_* [$inst getName]]} break
+        set loads [net_loads [[$inst findITerm Y] getNet]]
+    }
+    return $chain
+}
+
+set target 388.0
+set trim_reach 40.0
 estimate_parasitics -placement
-set latency [mean_clock_arrival core_clk slow]
+set tree_root [lindex [net_loads [$block findNet clk]] 0]
+set root_pin "[$tree_root getName]/[[[$tree_root getFirstOutput] getMTerm] getName]"
+set initial [mean_clock_arrival core_clk slow]
+set latency $initial
 set added 0
-while {$latency < 370.0 && $added < 16} {
+while {$latency < $target - $trim_reach && $added < 16} {
     insert_buffer -net clk -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clock_delay -net_name clock_delay
     incr added
     estimate_parasitics -placement
     set latency [mean_clock_arrival core_clk slow]
 }
-puts [format "cts: mean core_clk latency %.1f ps at the slow corner after %d root buffers" $latency $added]
+set coarse $latency
+
+# trim buffer
+# Every candidate is timed in place at the tree root's output, which moves all sinks alike. A gap under
+# 8 ps is left alone, as the smallest trim buffer adds twice that.
+set trim none
+if {$target - $latency > 8.0} {
+    set before [root_arrival $root_pin]
+    insert_buffer -net clk -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clock_trim -net_name clock_trim
+    set trim_inst [lindex [net_loads [$block findNet clk]] 0]
+    set best ""
+    foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
+        foreach vt {R L} {
+            set cell BUFx${size}_ASAP7_75t_$vt
+            $trim_inst swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set guess [expr {$latency + [root_arrival $root_pin] - $before}]
+            if {$best eq "" || abs($guess - $target) < abs($best_guess - $target)} {
+                set best $cell
+                set best_guess $guess
+            }
+        }
+    }
+    $trim_inst swapMaster [[ord::get_db] findMaster $best]
+    incr added
+    set trim $best
+    estimate_parasitics -placement
+    set latency [mean_clock_arrival core_clk slow]
+}
+puts [format "cts: mean core_clk latency %.1f ps at the slow corner before root buffers, %.1f ps after %d coarse, %.1f ps after trim %s" \
+    $initial $coarse [expr {$added - ($trim ne "none")}] $latency $trim]
+puts "cts: root chain from clk [join [root_chain] { > }]"
 
 # port budgets now follow the tree
 read_constraints

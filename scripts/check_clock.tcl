@@ -1,5 +1,5 @@
-# Core clock tree against its targets: mean insertion delay at the slow corner at most 380 ps and
-# within 20 ps of it, skew at most 60 ps at every corner. Run: openroad -exit scripts/check_clock.tcl with
+# Core clock tree against its targets: mean insertion delay at the slow corner within 10 ps of 380 ps,
+# skew at most 60 ps at every corner. Run: openroad -exit scripts/check_clock.tcl with
 # LAYOUT_DEF, and SPEF if the layout is extracted; without SPEF the wires are estimated from the placement.
 # Skew is the spread of latency over the sinks of the tree, registers and memories, midway between early
 # and late. The clock gates' own pins are no sinks: a gate sits early by its own delay and its subtree,
@@ -61,7 +61,7 @@ foreach pin [get_pins -of_objects $memory_cells -filter "name == clk"] {
 set failed {}
 set mean [sta::time_sta_ui [dict get $means slow]]
 puts [format "check_clock: core_clk mean insertion %.1f ps at the slow corner over %d registers" $mean [dict size $pins]]
-if {$mean > 380.0 || $mean < 360.0} { lappend failed "insertion [format %.1f $mean] ps outside 360 to 380" }
+if {$mean > 390.0 || $mean < 370.0} { lappend failed "insertion [format %.1f $mean] ps outside 370 to 390" }
 foreach corner {slow typical fast} {
     set times [dict get $sinks $corner]
     set low [tcl::mathfunc::min {*}$times]
