@@ -26,7 +26,7 @@ define layout_step
 	  || (tail -n 20 $(LOGS)/$(2).log; false)
 endef
 
-.PHONY: synth kit floorplan place cts route eco final views check-views check-views-bad image check check-floorplan check-rules check-clock signoff early equivalence equivalence-bad clean
+.PHONY: synth kit floorplan place cts route eco final views check-views check-views-bad port-hold image check check-floorplan check-rules check-clock signoff early equivalence equivalence-bad clean
 
 # content stamps
 # A stage depends on a stamp of its source files, which is rewritten only when
@@ -118,6 +118,20 @@ check-views:
 	done
 	scripts/check_views.py $(VIEWS) $(CHECK_VIEWS) --def $(RESULTS)/6_final.def --floorplan flow/floorplan.tcl \
 	  --tracks $(KIT)/reserved_tracks.tcl --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# hold budgets at the ports of the routed layout, from the views' constraints and parasitics, one
+# corner and mode a session (scripts/port_hold.tcl); the figures of the integration notes
+PORT_HOLD := $(BUILD)/port-hold
+port-hold:
+	mkdir -p $(PORT_HOLD)
+	for mode in func shift; do for corner in $(VIEW_CORNERS); do \
+	  $(FLOW_ENV) VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$$corner FLOW_INPUT=6_final PORT_HOLD_MODE=$$mode \
+	    PORT_HOLD=$(PORT_HOLD)/$${mode}_$$corner.txt \
+	    $(call LAYOUT,scripts/port_hold.tcl) > $(PORT_HOLD)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(PORT_HOLD)/$${mode}_$$corner.log; exit 1; }; \
+	  grep -q "^end $$mode $$corner" $(PORT_HOLD)/$${mode}_$$corner.txt || exit 1; \
+	done; done
+	cat $(PORT_HOLD)/*.txt | grep -v '^end'
 
 # the same check on a copy of the views with the notch open in the LEF and one clock-to-output arc of
 # the slow Liberty 30 ps late; passes only when the check reports both
