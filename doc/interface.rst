@@ -45,7 +45,7 @@ apb_pwrite     in    1      apb_clk
 apb_pwdata     in    32     apb_clk
 apb_pstrb      in    4      apb_clk   Byte strobes
 apb_pprot      in    3      apb_clk   Ignored
-apb_pready     out   1      apb_clk   Low while the APB domain is in reset
+apb_pready     out   1      apb_clk   Low while the APB domain is in reset (see "Reset of one domain alone")
 apb_prdata     out   32     apb_clk
 apb_pslverr    out   1      apb_clk
 scan_en        in    1      both      Scan shift enable, 0 in functional mode
@@ -176,7 +176,9 @@ marked past the end of the last block. Both lengths must be at least 8.
 
 Handshakes follow AXI4-Stream: a beat moves when tvalid and tready are both high
 in a cycle. m_llr_tvalid, once high, stays high until the beat moves, and the
-beat's contents do not change while it waits.
+beat's contents do not change while it waits. A core reset is the one exception:
+it withdraws a waiting beat (section "Reset of one domain alone"), and the
+carrier symbol in progress then ends without tlast, so the receiver drops it.
 
 Registers
 ---------
@@ -250,7 +252,8 @@ same way and software repeats it after APPLY reads 0. While the working set hold
 a BUNDLE_MAP with COUNT 0 or FIRST + COUNT above 69, in any carrier, enabled or
 not, a write to CTRL is refused with apb_pslverr and changes nothing, so such a
 map is never applied. Any other configuration that breaks a stated range gives
-undefined output but does not stop the block.
+undefined output, and does not stop the block, except SYMBOLS of 0 or 15: these
+are not refused, and they can hold the streams until a core reset.
 
 Configuration transfer
 ----------------------
@@ -293,7 +296,12 @@ while no half is open, and IQ of the slot whose channel beats were discarded is
 discarded once the next slot's half opens. The first LLRs after a core reset
 therefore start a slot.
 
-An APB reset (apb_presetn low) returns the registers and the applied set to
+An APB reset (apb_presetn low) takes effect through the two-flop reset
+synchronizer of the APB domain. Counting from the first APB clock edge at which
+apb_presetn is sampled low, apb_pready falls just after the second edge, and
+the registers are reset at the third, so an access that completes at the first
+or second edge takes effect, and an APPLY written then is handled as one that
+meets the reset below. The reset returns the registers and the applied set to
 their reset values, marks the applied set as not valid, and cancels a pending
 APPLY whose request has not yet reached the core. The core keeps running on its
 committed configuration. A request that has reached the core is committed,
@@ -318,8 +326,10 @@ Case                                     Outcome
 ======================================== ==========================================
 Weight write and read on one store pair  The write goes first, the read issues one
 in one cycle (pair 3 holds rows of both  cycle later. Weight writes of one bundle
-halves)                                  are at least 4 cycles apart, so an RE
-                                         meets at most one such stall.
+halves)                                  are at least 4 cycles apart, so at most
+                                         one such stall falls between an RE's
+                                         bank read and the layer that completes
+                                         its first beat.
 Antenna-buffer read and decompressor     The read goes first, the write waits.
 write on one bank in one cycle
 APB write while APPLY is pending         Refused with apb_pslverr, no change
@@ -343,8 +353,8 @@ sent                                     discarded and the channel stream is hel
                                          until a core reset
 APPLY write while a reload after a core  Refused with apb_pslverr
 reset is pending
-CTRL write with a bundle map past its    Refused with apb_pslverr, no change; the
-range in the working set                 slots keep the set committed before
+CTRL write while a carrier's BUNDLE_MAP  Refused with apb_pslverr, no change; the
+has COUNT 0 or FIRST + COUNT above 69    slots keep the set committed before
 ======================================== ==========================================
 
 Throughput and latency
@@ -357,7 +367,10 @@ pass. The bound is on the first LLR of the RE. Its last LLR can leave up to
 four cycles later: at QPSK with 3 layers the beat that holds an RE's last LLRs
 is completed only by the first two layers of the next RE. Each weight write on
 store pair 3 that stalls the read issue within that span adds a cycle, and the
-engine's spacing of its writes allows two such stalls at most. The weight engine accepts one bundle at most every 480 cycles and writes
-its weights within 480 cycles of the bundle's first beat. Its schedule takes
+engine's spacing of its writes allows two such stalls at most.
+
+The weight engine is ready for a new bundle within 480 cycles of the previous
+bundle's first beat, and writes its weights within 480 cycles of the bundle's
+first beat. Its schedule takes
 449 cycles, so with channel beats offered back to back the last beats of two
 consecutive bundles are accepted 450 cycles apart.

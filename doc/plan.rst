@@ -477,8 +477,9 @@ SINR store, whose halves are separate macros.
    * - Weight write and read on pair 3 in one cycle
      - The write goes first and the read issue waits one cycle. The engine's
        weight-row writes are at least 4 cycles apart, so a bundle costs the
-       equalizer at most four cycles, an RE meets at most one stall, and the
-       engine keeps its 480 cycles.
+       equalizer at most four cycles, at most one stall falls between an RE's
+       bank read and the layer that completes its first beat, and the engine
+       keeps its 480 cycles.
    * - Bank read and decompressor write on one bank in one cycle
      - The read goes first and the write waits.
 
@@ -674,8 +675,9 @@ cells and 10% to the three macros, whose views are typical only. The core clock
 tree must hold skew within 60 ps and reach an insertion delay of 380 ps at SS,
 within 370 to 390 ps, to balance with the neighbouring blocks' trees of 380 ps.
 The insertion delay is the mean clock arrival at the registers, the point from
-which the port budgets count, so with the mean at 380 ps the budgets count from
-the neighbours' edge as well. A tree that comes out shorter is delayed at its
+which the port budgets count, as sign-off times them. The mean lies within
+10 ps of the neighbours' 380 ps, and Merapi-ULRX integration notes give the
+measured difference, by which the chip moves the budgets at the boundary. A tree that comes out shorter is delayed at its
 root by buffers, and the last of them is sized to bring the mean nearest 380 ps. The memories' clock pins stay
 on the tree as sinks of the tree builder, which clocks them within the spread
 of the registers, and a memory that comes out early gets delay buffers in
@@ -735,8 +737,9 @@ The core reset ``rst_n`` and the APB reset ``apb_presetn`` are active low and
 asynchronous at the pins. Each is sampled by a two-flop ``ulrx_reset_sync`` in
 its own domain and then acts synchronously, so every flop of the design is a
 plain D flop that scan can replace. Because the synchronizer samples the pin, a
-reset must be held low for at least two cycles of its clock while that clock
-runs, and the synchronized reset follows the pin two cycles later. The
+reset must be held low while its clock runs, for the three edges that
+Merapi-ULRX interface, section "Reset of one domain alone", asks, and the
+synchronized reset follows the pin two cycles later. The
 synchronized reset also forces every clock gate of its domain open, so that it
 reaches flops behind a closed gate.
 
@@ -1004,8 +1007,10 @@ The product's yield rules are applied by script at build time to run-time copies
 of the kit files that they change. The kit itself is not touched, and the rules
 only tighten it.
 
-1. Clock trunks (every clock net above the last buffer level) route on M6 and
-   M7 only. Leaf nets may use M2 to M7.
+1. Clock trunks (every clock net above the last buffer level, that is every
+   clock net that reaches no register, clock gate or memory, the nets between
+   delay buffers in front of a memory or gate included) route on M6 and M7
+   only. Leaf nets may use M2 to M7.
 2. Every cell with six or more signal pins gets one site (54 nm) of placement
    padding on each side, before every legalization. The scan flop
    ``SDFHx1_ASAP7_75t_R`` and the gate ``ICGx1_ASAP7_75t_R`` have fewer and are
@@ -1095,6 +1100,9 @@ that breaks it.
    * - Core insertion delay
      - 380 ps at SS, within 370 to 390 ps
      - Script on the clock tree
+   * - Port registers from the registers' mean arrival
+     - 5% of the period (35.7 ps core, 500 ps APB) at every corner
+     - Signoff (clocks)
    * - SLVT share
      - at most 32% of instances
      - Script
