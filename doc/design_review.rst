@@ -341,10 +341,16 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        carrier 2 at QPSK and 4 layers on bundles 54 to 68 of half 0 while the
        engine writes bundles 0 to 31 of carrier 0 in half 1.
      - high
-     - The specification gives, for each row of the pipeline table, the edge
-       that loads it, and both counts are taken again from that one table.
-     - RE latency assertion in every bench run, and the record "Full-rate
-       256QAM run and the LLR credit" (round trip measured at 14 cycles)
+     - RE latency assertion in every bench run; bench run pair3, which carries
+       the worst case named
+     - passed: section "Pipeline and latency" gives the edge that loads each
+       row (edge 0 is the macros' sampling of the address, the issue register
+       edge -1), and counts from it 14 cycles for QPSK, 15 with a pair-3 stall
+       or for 64QAM with a stall as ``m_llr_tready`` returns, and a credit
+       round trip of 14 cycles; in pair3's worst case the assertion saw 15
+       cycles and held (record "Bench checks of release 1.1"). The stamps are
+       6 bits, so a flight of 64 cycles or more with ``m_llr_tready`` high
+       throughout would be checked modulo 64
      - open: the latency assertion holds at 15 cycles or less in every run,
        but the pipeline table is not yet restated edge by edge, and the worst
        case named is not a directed run
@@ -353,8 +359,12 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        an RE leave at most two cycles after its first. At 256QAM and 4 layers
        the gap is three cycles, and four with a pair-3 stall.
      - low
-     - The interface states three cycles, and one more with a pair-3 stall.
-     - None yet. Bench run mods can measure the gap from first to last LLR.
+     - Every bench run measures the cycles from an RE's first LLR to its
+       last, and run mods asserts the interface's figure
+     - passed: mods found QPSK at 3 layers at four cycles on release 1.0 and
+       on release 1.1, against the three stated (the beat with an RE's last
+       LLRs is completed by the next RE); the interface now states four, and
+       one more for each pair-3 stall, two at most, and mods passes
      - specified: the interface now states three cycles, and one more with a
        pair-3 stall; no run measures the gap yet
    * - C-03
@@ -387,11 +397,15 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        while half 1 is read for the previous slot, and row 1959 (pair 7) for a
        slot in half 1, and SINR address 265 overflows its 8 bits. The output
        of a valid slot changes.
-     - medium
-     - COUNT is clamped to 69 minus FIRST at commit, or APPLY is refused with
-       ``apb_pslverr``. A read of pair 7 is defined as zero.
-     - None yet. Bench run cfgchange can apply this map to slot n+1 while slot
-       n is equalized.
+     - APPLY is refused with ``apb_pslverr`` while a map breaks its range, so
+       no committed set reaches past a half. A read of pair 7 is defined.
+     - Bench runs cfgchange (FIRST 68 and COUNT 60 applied while the previous
+       slot is equalized, then a map ending on bundle 68) and registers
+     - passed: a CTRL write is refused with ``apb_pslverr`` while a BUNDLE_MAP
+       has COUNT 0 or FIRST + COUNT above 69; cfgchange and registers pass,
+       and both failed on release 1.0. No committed set reaches pair 7, and a
+       read of it enables no macro and leaves the row register as it was
+       (specification, section "Weight store")
      - open: not built; the bundle map is not clamped at commit
    * - C-06
      - Port budgets counted from the block's mean clock arrival hide the gap
@@ -399,9 +413,12 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        unseen on the input paths, and 80 ps if 360 ps were the latest
        arrival.
      - medium
-     - Insertion delay is defined as the mean arrival, port delays are given
-       against 380 ps, and minimum port delays are stated.
-     - Clock check, and the port budgets of sign-off timing
+     - Clock check; port hold budgets from ``make port-hold``
+     - passed in part: the root's delay is trimmed, and the mean core
+       insertion is 381.5 ps at SS on the clock check (route-9), inside the
+       new window of 370 to 390 ps; the minimum port delays are in the
+       integration notes. The budgets still count from the block's mean, as
+       sign-off times them, and the notes give its difference to 380 ps
      - open: the specification now defines insertion delay as the mean
        arrival, but the port budgets still count from it, as the sign-off
        definition does; the mean insertion is 361.8 ps (route-8), inside the
@@ -452,11 +469,11 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        accept a transfer while the logic behind it is in reset.
        ``m_llr_tvalid`` likewise stays high in the cycle before e3.
      - medium
-     - ``s_iq_tready``, ``s_ch_tready`` and ``m_llr_tvalid`` are gated with the
-       synchronized reset.
-     - None yet. Bench run core_reset can hold tvalid high on both input
-       streams across the fall of ``rst_n`` and check that no handshake
-       completes at the edge that clears the traffic state.
+     - Bench runs core_reset (five resets, ``rst_n`` falling at 10 to 90% of
+       the period, tvalid and ``m_llr_tready`` high) and core_stall
+     - passed: the three ports are gated with the synchronized reset, so no
+       handshake completes from e3; both runs pass, and both failed on
+       release 1.0 with a handshake at e3. The pending row is removed
      - open: listed in the pending list of sign-off; the fix needs an RTL
        change and a new layout
    * - C-12
@@ -476,3 +493,136 @@ at 1 to 4 layers, the engine's time for a slot (99,360 cycles, 71 us), the SRAM
 read into the weight-row mux, the MMSE-IRC algebra, and the LLR order against
 the NR layer mapping. The SRAM read was estimated at about 505 ps of 714 ps with
 the 10% derate, which is an estimate on typical-only views.
+
+The specification was changed once more for release 1.1 (ports closed at a
+core reset, the bundle-map refusal, the pipeline table edge by edge, the
+insertion delay at 380 ps and the RE spread) and reviewed by the same method
+against the requirements and the changed specification alone. Its eleven
+findings are D-01 to D-11. Their status is on the layout of release 1.1
+(route-9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 25 21 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D-01
+     - Once the mean may lie anywhere in 370 to 390 ps, the specification
+       counts the port budgets both from the block's mean and from the
+       neighbours' 380 ps. At a mean of 390 ps an LLR output timed from the
+       mean is 10 ps optimistic against a neighbour that captures from 380 ps.
+     - medium
+     - The specification states one reference, the block's mean as sign-off
+       times it, and the integration notes give the measured difference to
+       380 ps.
+     - Clock check; integration notes, section "Port budgets"
+     - specified: both documents now say so; the mean is 381.5 ps at SS on the
+       clock check (route-9)
+   * - D-02
+     - SYMBOLS 0 passes the new CTRL check. A slot with channel beats and no
+       IQ beat never closes its half, and the channel stream is then held
+       until a core reset, although the interface said that a configuration
+       out of range does not stop the block.
+     - medium
+     - A CTRL write is refused while SYMBOLS lies outside 1 to 14, as for the
+       bundle map.
+     - None yet. Bench run registers can check SYMBOLS 0 and 15 refused, 1 and
+       14 applied.
+     - open: not built, since it needs an RTL change; the interface now says
+       that SYMBOLS 0 or 15 is not refused and can hold the streams until a
+       core reset
+   * - D-03
+     - A core reset drops ``m_llr_tvalid`` with a beat waiting, which the
+       handshake rule of the LLR stream does not allow, and the carrier symbol
+       in progress ends without tlast.
+     - medium
+     - The interface names the core reset as the one exception: the waiting
+       beat is withdrawn and the interrupted symbol ends without tlast.
+     - Bench run core_stall, which resets the core with the LLR stream held and
+       takes the stream up again only at the start of a slot
+     - specified; core_stall passes on release 1.1
+   * - D-04
+     - The APB reset acts through a two-flop synchronizer, so an access that
+       completes at the first or second APB edge after ``apb_presetn`` is
+       sampled low still takes effect, and an APPLY written then can be
+       committed, while the port table said that ``apb_pready`` is low in
+       reset.
+     - medium
+     - The interface states the APB reset edge by edge, like the core's.
+     - None yet. Bench run apb_reset can complete a write and an APPLY at the
+       first and second edge.
+     - specified: the interface now states the edges; no run completes an
+       access at those two edges
+   * - D-05
+     - The requirements bound the latency from the antenna-buffer read to the
+       LLR output at 15 cycles. The last LLRs of a QPSK RE at 3 layers leave at
+       edge 16, and 18 with two pair-3 stalls.
+     - medium
+     - The bound is read, as the architecture's targets define it, on the beat
+       with the RE's first LLR, which keeps SINR and code-block markers
+       aligned; the interface gives the last LLR's figure.
+     - RE latency assertion in every bench run; RE spread check in run mods
+     - specified: the specification and the interface read the bound on the
+       first LLR, as the architecture's targets do, and state the last LLR's
+       figure
+   * - D-06
+     - Delay buffers in front of a memory's or gate's clock pin make the nets
+       before them lie above the last buffer level, where rule 1 allows only
+       M6 and M7, but the specification did not say how such nets are
+       classed.
+     - medium
+     - Every clock net that reaches no register, gate or memory is a trunk,
+       the nets between delay buffers included.
+     - Rule check on the final layout
+     - passed: the rule check classes trunks so, and the specification now
+       says it; route-9 has 8 delay buffers in front of clock gates and passes
+   * - D-07
+     - Engine writes 4 cycles apart can stall a 4-layer RE twice (layer 0 and
+       layer 3), against "an RE meets at most one stall".
+     - low
+     - At most one stall falls between an RE's bank read and the layer that
+       completes its first beat.
+     - RE latency assertion in every bench run
+     - specified: both tables now say so
+   * - D-08
+     - The shared-resources row on a refused map left out COUNT 0.
+     - low
+     - The row names COUNT 0 and FIRST + COUNT above 69.
+     - Bench run registers (COUNT 0, FIRST + COUNT of 70 and of 69)
+     - specified; registers passes. FIRST 64 with COUNT 64, whose 7-bit sum
+       would wrap, is not a directed case
+   * - D-09
+     - "Accepts one bundle at most every 480 cycles" reads as a rate limit,
+       while consecutive bundles are accepted 450 cycles apart.
+     - low
+     - The engine is ready for a new bundle within 480 cycles of the previous
+       bundle's first beat.
+     - Weight-engine assertion in every bench run
+     - specified
+   * - D-10
+     - The interface asked for a reset of three edges, the specification of
+       two cycles.
+     - low
+     - The specification refers to the interface's three edges.
+     - None needed
+     - specified
+   * - D-11
+     - The rule that port registers lie within 5% of the period of the mean
+       had no named check in the targets.
+     - low
+     - The targets name it, checked by sign-off's clocks check.
+     - Sign-off ``clocks``
+     - specified; sign-off's clocks check passes on route-9
+
+That review also worked through these changed parts and found no fault in
+them: the core reset sequence edge by edge, the CTRL refusal (the reset value
+passes, every valid map keeps rows below 1724 and SINR addresses below 207), the
+pipeline table and its latency counts, reproduced by a cycle model of the
+specification, the credit loop (14 cycles, a depth of 14 beats at full rate and
+a bound that holds up to 16), the RE spread of four cycles and six with two
+stalls, and the port budget arithmetic.
