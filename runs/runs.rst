@@ -28,6 +28,8 @@ route-6     eco, GDS  105,280   +4.5     0        10.1     none      0     43,78
 route-7     eco, GDS  106,615   -1.9     -0.002   9.9      none      0     43,683       xcheck-tlast, cts-memories
 route-8a    eco, GDS  105,196   -8.1     -0.017   9.4      none      0     43,758       qam256-credit, cts-sinks
 route-8     eco, GDS  105,196   -9.2     -0.021   9.9      none      0     43,591       cts-sinks, signoff-release
+route-9a    route     106,904   (no)     (no)     (no)     (no)      0     (not read)   route-9
+route-9     eco, GDS  105,489   -16.2    -0.033   10.0     none      0     43,613       route-9
 =========== ========= ========= ======== ======== ======== ========= ===== ============ ============================
 
 Area is the design area that the layout program reports (cells, taps and
@@ -91,3 +93,15 @@ floorplan check gave a starting utilization of 58.0% (58.9% placed; regions
 SLVT was 10.3% of 127,941 instances. ``make signoff`` in a fresh clone of
 commit 2da021e rebuilt the same layout byte for byte (record
 signoff-release).
+
+Route-9a lays out the RTL of commit 7001794 (ports cleared by the synchronized
+reset and the traffic state one register later) and stops after detailed
+routing (+5.0 ps setup and +10.0 ps hold on the flow's estimate after the
+route step's repair); its fix could not be told from release 1.0 at the ports
+and was replaced. Route-9 lays out the RTL of commit 300d370 (ports gated with
+the synchronized reset, bundle map refused past its range) with the root trim
+of commit 8742cee. Its row gives global route (15 gcell edges over the adjusted
+capacity, all with free tracks); after the ECO step the flow's report gave
+setup +3.6 ps and hold +10.1 ps and the gate passed every item, and the clock
+check gave a mean insertion of 381.5 ps and skew 51.0, 34.2 and 27.8 ps (record
+route-9).
