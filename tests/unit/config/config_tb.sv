@@ -223,12 +223,25 @@ module config_tb;
     penable = 1'b0;
   endtask
 
+  // A CTRL write is refused while a bundle map of the working set breaks its range.
+  function automatic bit maps_in_range();
+    for (int c = 0; c < 3; c++) begin
+      if (model_working[2 + 5 * c][14:8] == 7'd0
+          || int'(model_working[2 + 5 * c][6:0]) + int'(model_working[2 + 5 * c][14:8]) > 69) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   task automatic apb_write(input string name, input logic [11:0] address, input logic [31:0] data,
-                           input logic [3:0] strobe, input logic refused);
+                           input logic [3:0] strobe, input logic refused_pending);
     logic [31:0] read_data;
     logic        error;
     int          waits;
     int          index;
+    logic        refused;
+    refused = refused_pending || (address == CTRL && !maps_in_range());
     apb_access(1'b1, address, data, strobe, read_data, error, waits);
     check({name, " wait states"}, waits, expected_waits);
     check({name, " pslverr"}, error, refused);
@@ -318,10 +331,23 @@ module config_tb;
     -> pin_change;
   endtask
 
+  // bundle maps in range, the other fields random
+  task automatic valid_maps(input string name);
+    int first;
+    int count;
+    for (int c = 0; c < 3; c++) begin
+      first = $urandom_range(68, 0);
+      count = $urandom_range(69 - first, 1);
+      apb_write(name, carrier_address(c, 'h04), ($urandom & 32'hFFFF_8080) | 32'(count << 8) | 32'(first),
+                4'b1111, 1'b0);
+    end
+  endtask
+
   task automatic random_working_set(input string name);
     for (int i = 0; i < 16; i++) begin
       apb_write(name, working_set[i], $urandom, 4'b1111, 1'b0);
     end
+    valid_maps(name);
   endtask
 
   // commit monitor
@@ -431,6 +457,7 @@ module config_tb;
       apb_write("strobe write", working_set[i], $urandom, 4'($urandom), 1'b0);
     end
     read_working_set("strobe write");
+    valid_maps("strobe write maps");
     apb_write("write ID", ID, 32'hFFFF_FFFF, 4'b1111, 1'b0);
     apb_read("ID kept", ID, 32'h554C_5258, 1'b0);
     apb_write("write STATUS", STATUS, 32'hFFFF_FFFF, 4'b1111, 1'b0);
@@ -476,6 +503,28 @@ module config_tb;
     wait_idle("refused");
     read_working_set("refused writes");
     check("refused writes kept out", cfg, cfg_of(saved));
+  endtask
+
+  // bundle maps past their range
+  // COUNT 0 and FIRST + COUNT of 70 refuse the CTRL write and change nothing; 69 is applied.
+  task automatic test_map_refused();
+    saved = model_working;
+    kept = cfg;
+    apb_write("map FIRST 68 COUNT 60", carrier_address(1, 'h04), 32'h3C44, 4'b1111, 1'b0);
+    apb_write("apply FIRST 68 COUNT 60", CTRL, 32'd1, 4'b0001, 1'b0);
+    apb_read("CTRL after refused apply", CTRL, 32'd0, 1'b0);
+    apb_read("STATUS after refused apply", STATUS, 32'd6, 1'b0);
+    apb_write("map COUNT 0", carrier_address(1, 'h04), 32'h0005, 4'b1111, 1'b0);
+    apb_write("apply COUNT 0", CTRL, 32'd1, 4'b0001, 1'b0);
+    apb_write("map FIRST 10 COUNT 60", carrier_address(1, 'h04), 32'h3C0A, 4'b1111, 1'b0);
+    apb_write("apply FIRST + COUNT 70", CTRL, 32'd1, 4'b0001, 1'b0);
+    apb_cycles(8);
+    check("refused maps kept out", cfg, kept);
+    check("refused maps no pending", apply_pending, 1'b0);
+    apb_write("map FIRST 9 COUNT 60", carrier_address(1, 'h04), 32'h3C09, 4'b1111, 1'b0);
+    apb_write("apply FIRST + COUNT 69", CTRL, 32'd1, 4'b0001, 1'b0);
+    wait_idle("map 69");
+    check("map 69 committed", cfg, cfg_of(model_applied));
   endtask
 
   // APB reset in mid-transfer, before the request rises
@@ -767,6 +816,7 @@ module config_tb;
     test_unmapped();
     test_apply();
     test_refused();
+    test_map_refused();
     test_apb_reset_early();
     test_apb_reset_count();
     test_apb_reset_late();
