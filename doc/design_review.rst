@@ -13,13 +13,17 @@ N-13. The specification was then changed again (an LLR credit of 14 beats with
 an assertion on it, a defined value for every array read, and the memories left
 on the clock tree as sinks) and reviewed by the same method against the
 requirements and the changed specification alone. Its twelve findings are C-01
-to C-12. No requirement was eased.
+to C-12. Release 1.1 built the fixes of C-01, C-02, C-05, C-06 and C-11, and its
+changed specification was reviewed once more by the same method; its eleven
+findings are D-01 to D-11, in a table of their own below. No requirement was
+eased.
 
 The table lists each finding with its failing case, its severity, the fix and
 the test or run that covers it. Status gives the result of that test or run on
-the release layout (route-8, built from the RTL of commit 332c18d), and names
-the run. The release run is the sign-off of that layout, which rebuilt it from a
-fresh clone and ran the sign-off command and the project's checks. Status reads
+the layout of release 1.1 (route-9, built from the RTL of commit 300d370), and
+names the run. The release run is the sign-off of that layout, ``make signoff``
+with ``--record`` in a fresh clone of commit e45ced8, which rebuilt it byte for
+byte and ran the sign-off command and the project's checks. Status reads
 "specified" where the fix is written in the specification (Merapi-ULRX
 specification and Merapi-ULRX interface) and no run has tested it yet, and
 "open" where the fix is not built or a run missed it.
@@ -57,7 +61,7 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
      - Scan shift simulation of all 16 chains on the routed netlist, and the
        CI scan check of the ICG test enables
      - passed: 147 gates have scan_en on their test enable (floorplan
-       check, route-8), and the shift simulation passes all 16 chains (release
+       check, route-9), and the shift simulation passes all 16 chains (release
        run)
    * - DR-03
      - The first pipeline met the latency bound with margin only at 256QAM.
@@ -137,8 +141,8 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        the partial sums of the two lane halves meet in the east strip.
      - Placement at the first floorplan, with the utilization of each region
        from the project's script
-     - passed: north arm 43.5%, west column 29.1%, south centre 37.2%
-       and east strip 27.7% (route-8)
+     - passed: north arm 43.6%, west column 23.5%, south centre 38.4%
+       and east strip 28.0% (route-9)
    * - DR-10
      - A clock tree fed from a pin on the south edge reaches the north arm in
        about 395 to 425 ps at SS, with two gating levels and RVT buffers, above
@@ -150,8 +154,9 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        becomes 380 ps at most and no more than 20 ps below it.
      - Clock tree run with the project's skew and insertion script at every
        corner
-     - passed: mean insertion 361.8 ps and skew 39.5 ps at SS, skew
-       24.0 ps at TT and 23.6 ps at FF (route-8)
+     - passed: mean insertion 381.5 ps at SS, inside the window of 370 to
+       390 ps that the specification now sets (review finding C-06), and skew
+       51.0 ps at SS, 34.2 ps at TT and 27.8 ps at FF (route-9)
    * - DR-11
      - A budget of 30,000 cells for the weight engine did not cover four
        complex MAC units, the matrix registers and operand muxes that select
@@ -161,7 +166,7 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
      - The engine's registers are banked by the MAC unit that reads them, its
        budget is 35,000 cells, and it is synthesized first.
      - First synthesis, with cells reported by unit against the plan
-     - open: engine 53,957 cells against 35,000, design 105,196 (route-8)
+     - open: engine 54,139 cells against 35,000, design 105,465 (route-9)
    * - DR-12
      - The fallback of 4 lanes serves one carrier, not three (two carriers
        need 183.5 M RE/s against 175), misses the latency bound, and splits the
@@ -170,7 +175,7 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
      - ``NUM_LANES`` is 8. A size off the plan corrects the planned size, not
        the lane count.
      - First synthesis at 8 lanes, and bench run workload for the throughput
-     - passed: NUM_LANES is 8 (route-8), and bench run workload gives
+     - passed: NUM_LANES is 8 (route-9), and bench run workload gives
        350.1 M RE/s (release run)
    * - R-13
      - After a core reset alone, IQ could stay paired with weights two slots
@@ -333,7 +338,7 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        congestion
      - passed: IQ pins on M6 on the west edge, over the antenna banks,
        held by the floorplan check, with no overflow in global route
-       (route-8)
+       (route-9)
    * - C-01
      - The pipeline table and the credit round trip count the same beat one
        cycle apart. If the round trip is counted right, QPSK with a pair-3
@@ -341,6 +346,8 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        carrier 2 at QPSK and 4 layers on bundles 54 to 68 of half 0 while the
        engine writes bundles 0 to 31 of carrier 0 in half 1.
      - high
+     - The specification gives, for each row of the pipeline table, the edge
+       that loads it, and both counts are taken again from that one table.
      - RE latency assertion in every bench run; bench run pair3, which carries
        the worst case named
      - passed: section "Pipeline and latency" gives the edge that loads each
@@ -351,22 +358,18 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        cycles and held (record "Bench checks of release 1.1"). The stamps are
        6 bits, so a flight of 64 cycles or more with ``m_llr_tready`` high
        throughout would be checked modulo 64
-     - open: the latency assertion holds at 15 cycles or less in every run,
-       but the pipeline table is not yet restated edge by edge, and the worst
-       case named is not a directed run
    * - C-02
      - The interface (section "Throughput and latency") lets the last LLR of
        an RE leave at most two cycles after its first. At 256QAM and 4 layers
        the gap is three cycles, and four with a pair-3 stall.
      - low
+     - The interface states three cycles, and one more with a pair-3 stall.
      - Every bench run measures the cycles from an RE's first LLR to its
        last, and run mods asserts the interface's figure
      - passed: mods found QPSK at 3 layers at four cycles on release 1.0 and
        on release 1.1, against the three stated (the beat with an RE's last
        LLRs is completed by the next RE); the interface now states four, and
        one more for each pair-3 stall, two at most, and mods passes
-     - specified: the interface now states three cycles, and one more with a
-       pair-3 stall; no run measures the gap yet
    * - C-03
      - The credit assertion might never be armed if the loop were 15 cycles
        long, because the LLR FIFO is never empty for 16 cycles in a row. The
@@ -397,6 +400,7 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        while half 1 is read for the previous slot, and row 1959 (pair 7) for a
        slot in half 1, and SINR address 265 overflows its 8 bits. The output
        of a valid slot changes.
+     - medium
      - APPLY is refused with ``apb_pslverr`` while a map breaks its range, so
        no committed set reaches past a half. A read of pair 7 is defined.
      - Bench runs cfgchange (FIRST 68 and COUNT 60 applied while the previous
@@ -406,23 +410,20 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        and both failed on release 1.0. No committed set reaches pair 7, and a
        read of it enables no macro and leaves the row register as it was
        (specification, section "Weight store")
-     - open: not built; the bundle map is not clamped at commit
    * - C-06
      - Port budgets counted from the block's mean clock arrival hide the gap
        to the 380 ps of the neighbouring trees. A 360 ps tree leaves 20 ps
        unseen on the input paths, and 80 ps if 360 ps were the latest
        arrival.
      - medium
+     - Insertion delay is defined as the mean arrival, port delays are given
+       against 380 ps, and minimum port delays are stated.
      - Clock check; port hold budgets from ``make port-hold``
      - passed in part: the root's delay is trimmed, and the mean core
        insertion is 381.5 ps at SS on the clock check (route-9), inside the
        new window of 370 to 390 ps; the minimum port delays are in the
        integration notes. The budgets still count from the block's mean, as
        sign-off times them, and the notes give its difference to 380 ps
-     - open: the specification now defines insertion delay as the mean
-       arrival, but the port budgets still count from it, as the sign-off
-       definition does; the mean insertion is 361.8 ps (route-8), inside the
-       window
    * - C-07
      - The specification's table places the scan ports on ``core_clk`` in the
        functional mode, but ``scan_in[15]`` and ``scan_out[15]`` belong to
@@ -449,7 +450,7 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
      - medium
      - The row width is recounted and the width of the east strip stated.
      - Floorplan check, and the placement and macro checks of sign-off
-     - passed on the layout (route-8): the row has three pin channels besides
+     - passed on the layout (route-9): the row has three pin channels besides
        the bank channel, so 162.4 um holds, and the SINR memories stand
        legally in an east strip of about 32 um; the specification now says so
    * - C-10
@@ -460,7 +461,7 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
      - The figure is corrected.
      - Floorplan check (starting utilization)
      - specified: the specification now gives 41,500 um2; the floorplan check
-       reports 58.0% (route-8)
+       reports 58.0% (route-9)
    * - C-11
      - After ``rst_n`` falls, the synchronized reset is asserted after edge e2
        and the traffic flops clear at e3. The registered ``s_iq_tready`` and
@@ -469,13 +470,13 @@ specification and Merapi-ULRX interface) and no run has tested it yet, and
        accept a transfer while the logic behind it is in reset.
        ``m_llr_tvalid`` likewise stays high in the cycle before e3.
      - medium
+     - ``s_iq_tready``, ``s_ch_tready`` and ``m_llr_tvalid`` are gated with the
+       synchronized reset.
      - Bench runs core_reset (five resets, ``rst_n`` falling at 10 to 90% of
        the period, tvalid and ``m_llr_tready`` high) and core_stall
      - passed: the three ports are gated with the synchronized reset, so no
        handshake completes from e3; both runs pass, and both failed on
        release 1.0 with a handshake at e3. The pending row is removed
-     - open: listed in the pending list of sign-off; the fix needs an RTL
-       change and a new layout
    * - C-12
      - The specification (section "Resets") says that a transfer interrupted
        by an APB reset is not committed, while the interface says that a

@@ -21,8 +21,8 @@ Outline
 -------
 
 The outline has been fixed since RTL freeze. Coordinates are in um from the
-southwest corner of the block, as in the routed layout of run route-8, the
-layout of release 1.0:
+southwest corner of the block, as in the routed layout of run route-9, the
+layout of release 1.1:
 
 ============================ ================================================
 Item                         Value
@@ -50,7 +50,7 @@ the two edges of the notch have none. Within each group the pins run in
 alphabetical order of port name and then by bit, bit 0 first, from south to
 north on the west and east edges and from west to east on the south edge. The
 abstract view gives the place of every pin. Pin places in the routed layout of
-run route-8 (the same as in every layout since RTL freeze):
+run route-9 (the same as in every layout since RTL freeze):
 
 ======= ====== =========================== ===== ====================== ===============
 Edge    Layer  Ports                       Pins  Along the edge (um)    Shape (um)
@@ -98,7 +98,7 @@ orientation R0, the lines fall on the chip's own M6 and M7 tracks when the
 block's origin lies at a multiple of 0.064 um in both directions.
 
 The rule check of the final layout fails on any shape on a reserved line or in
-the notch. It passed on the routed layout of run route-8, with no shape on a
+the notch. It passed on the routed layout of run route-9, with no shape on a
 reserved line and none in the notch.
 
 Supply
@@ -106,7 +106,7 @@ Supply
 
 ``VDD`` and ``VSS`` are fed at their pins on M9, which are the vertical straps of
 the block's own mesh. The chip's grid connects to these shapes. Pins in the
-routed layout of run route-8:
+routed layout of run route-9:
 
 ====== ======= ====== ================== ==================== ====================
 Net    Straps  Width  Centres (um)       Nine westmost        Five eastmost
@@ -150,20 +150,24 @@ no split between the block and the chip. Sign-off measures the block's own drop
 from ideal sources at its 14 M9 pin shapes of each net, at the typical corner
 (0.70 V) with the power of the workload. The chip's grid, from its supply to
 the block's M9 pins, has the rest of the 3%. Figures from the whole sign-off
-run of the release (layout route-8):
+run of release 1.1 (layout route-9):
 
 ====== ============ ================================ ============================
 Rail   Block drop   Worst point (um)                 Left to the chip's grid
 ====== ============ ================================ ============================
-VDD    1.71%        clock leaf buffer at             1.29% (9.1 mV)
-       (11.9 mV)    (26.784, 28.350)
-VSS    1.43%        clock leaf buffer at             1.57% (11.0 mV)
-       (10.0 mV)    (20.358, 43.740)
+VDD    2.62%        clock leaf buffer at             0.38% (2.7 mV)
+       (18.3 mV)    (20.358, 154.170)
+VSS    1.30%        LLR FIFO register at             1.70% (11.9 mV)
+       (9.1 mV)     (227.637, 135.000)
 ====== ============ ================================ ============================
 
-Both worst points lie in the southwest corner, between the antenna banks and
-the first macro of the weight store's south row. The drop rests on the
-estimated macro power of section `Power`_ and is an estimate too.
+The VDD point is one spot in the channel between two antenna banks on the west
+edge: 21 supply pins lie below 685 mV, all within a few micrometres of it.
+Release 1.0 dropped 1.71% on VDD, in the southwest corner. The chip's grid must
+keep its own drop to the block's VDD pins within 0.38% (2.7 mV), or the spot
+must be mended first (runs record "Release 1.1: sign-off from a clean
+checkout"). The drop rests on the estimated macro power of section `Power`_ and
+is an estimate too.
 
 Power
 -----
@@ -172,18 +176,18 @@ Power is that of the workload run of the testbench (all three carriers at 4
 layers, sustained) at the typical corner, with ``clk`` at 714 ps, ``apb_pclk``
 at 10 ns and extracted parasitics. The activity comes from a simulation without
 cell delays, and glitch power is left out. Figures from the whole sign-off run
-of the release (layout route-8):
+of release 1.1 (layout route-9):
 
 ================================ ==========
 Part                             Power
 ================================ ==========
 Macros (24)                      135.6 mW
-Combinational cells              23.3 mW
+Combinational cells              23.0 mW
 Sequential cells                 17.5 mW
-Clock network                    7.3 mW
-Total                            183.6 mW
+Clock network                    8.0 mW
+Total                            184.1 mW
 Leakage, included above          3.3 mW
-Current of the total at 0.70 V   262 mA
+Current of the total at 0.70 V   263 mA
 ================================ ==========
 
 Sign-off takes each macro's power from its view and adds the specification's
@@ -208,13 +212,13 @@ signal between them, and the chip need not relate them. The configuration
 transfer relies on three core cycles being far shorter than one APB period, and
 ``apb_pclk`` must not run faster than the 100 MHz signed off.
 
-The specification asks of the core tree an insertion delay of 360 to 380 ps at
-the slow corner, to balance with the neighbouring blocks, and a skew of at most
-60 ps at every corner. The registers on port paths must lie within 5% of the
-period (35.7 ps) of the registers' mean arrival. Insertion delay counts from
-the ``clk`` pin. Figures of the release (layout route-8), from the project's
-clock check on the layout program's extraction and from the whole sign-off run
-on its own extraction:
+The specification asks of the core tree an insertion delay of 380 ps at the
+slow corner, within 370 to 390 ps, to balance with the neighbouring blocks'
+trees of 380 ps, and a skew of at most 60 ps at every corner. The registers on
+port paths must lie within 5% of the period (35.7 ps) of the registers' mean
+arrival. Insertion delay counts from the ``clk`` pin. Figures of release 1.1
+(layout route-9), from the project's clock check on the layout program's
+extraction and from the whole sign-off run on its own extraction:
 
 .. list-table::
    :header-rows: 1
@@ -226,50 +230,55 @@ on its own extraction:
      - FF
      - Measured by
    * - ``core_clk`` mean insertion, registers
-     - 361.8 ps
-     - 268.3 ps
-     - 214.8 ps
+     - 381.5 ps
+     - 283.5 ps
+     - 227.3 ps
      - clock check
    * - ``core_clk`` mean insertion, registers
-     - 364.8 ps
-     - 271.2 ps
-     - 217.5 ps
+     - 384.1 ps
+     - 286.3 ps
+     - 230.2 ps
      - sign-off
    * - ``core_clk`` skew, registers and memories
-     - 39.5 ps
-     - 24.0 ps
-     - 23.6 ps
+     - 51.0 ps
+     - 34.2 ps
+     - 27.8 ps
      - clock check
-   * - ``core_clk`` port registers from the mean (1,099 registers, at most
+   * - ``core_clk`` port registers from the mean (1,098 registers, at most
        35.7 ps)
-     - 10.2 ps
-     - 11.5 ps
-     - 12.5 ps
+     - 14.0 ps
+     - 15.0 ps
+     - 16.9 ps
      - sign-off
    * - ``apb_clk`` mean insertion, registers
-     - 192.9 ps
-     - 147.4 ps
-     - 120.9 ps
+     - 153.3 ps
+     - 115.0 ps
+     - 93.1 ps
      - sign-off
    * - ``apb_clk`` port registers from the mean (477 registers, at most
        500 ps)
-     - 10.1 ps
-     - 8.4 ps
-     - 7.4 ps
+     - 1.7 ps
+     - 1.3 ps
+     - 1.1 ps
      - sign-off
    * - Clock slew at the clock pins, worst (at most 60 ps)
      -
-     - 29.8 ps
+     - 25.5 ps
      -
      - sign-off
 
 A blank field was not measured. The memories' clock pins are sinks of the tree
-like the registers, and the tree step clocked them within 1 ps before and
-18 ps after the registers' mean on its own estimate (run record "Clock tree
-with the memories as sinks"). The chip balances its neighbours to the mean
-insertion of the registers, which is also the point that the port budgets
-count from. The mean at SS lies 1.8 ps above the lower end of the window on
-the clock check, and 4.8 ps on sign-off's extraction.
+like the registers, and the tree step clocked them from 3 to 18 ps after the
+registers' mean on its own estimate (run record "Route-9: ports closed at a core
+reset, insertion delay at 380 ps"). The tree's root is delayed by buffers, the
+last of them sized to bring the mean nearest 380 ps. The chip balances its
+neighbours to the mean insertion of the registers, which is also the point
+that the port budgets count from. At SS the mean lies 1.5 ps after the
+neighbours' 380 ps on the clock check and 4.1 ps after it on sign-off's
+extraction. A budget that the chip counts from 380 ps is therefore that much
+longer for an input, and that much shorter for an output, than the block's
+constraints assume: the chip takes 4.1 ps off its output budgets and may add it
+to its input budgets.
 
 Port budgets
 ------------
@@ -338,22 +347,113 @@ and 8 ps for hold. The resets carry no budget. The block bounds its own wire
 from ``rst_n`` to the first flop of its synchronizer by one core period
 (714 ps), and from ``apb_presetn`` by one APB period (10 ns).
 
-On these budgets the whole sign-off run of the release (layout route-8) gave:
+On these budgets the whole sign-off run of release 1.1 (layout route-9) gave:
 
 ==================== ============ ============ ============
 Slack                SS           TT           FF
 ==================== ============ ============ ============
-Setup, func          +7.6 ps      +95.6 ps     +143.0 ps
-Hold, func           +29.7 ps     +17.0 ps     +10.0 ps
-Setup, shift         +187.6 ps    +331.9 ps    +413.3 ps
-Hold, shift          +29.7 ps     +17.0 ps     +10.0 ps
+Setup, func          +10.8 ps     +103.3 ps    +141.4 ps
+Hold, func           +25.8 ps     +16.8 ps     +9.7 ps
+Setup, shift         +178.4 ps    +326.1 ps    +409.7 ps
+Hold, shift          +25.8 ps     +16.8 ps     +9.7 ps
 ==================== ============ ============ ============
 
-The worst setup path at SS lies inside the block, in a lane's carry-save
-product. Of the port paths, the channel stream's input into the clock-gate
-enables of the channel input holds the least margin, about 22 ps at SS on the
-layout program's timer with sign-off's parasitics, and the worst output is
-``s_ch_tready`` with about 57 ps.
+The worst setup path at SS lies inside the block, in a weight-engine lane's
+carry-save product. Of the port paths, ``m_llr_tready`` into the LLR FIFO holds
+the least margin on the inputs, about 28 ps at SS on the layout program's timer
+with sign-off's parasitics, and ``s_ch_tready`` on the outputs, 36.9 ps on
+sign-off's timer: the three ready and valid outputs are gated with the
+synchronized core reset, so their paths start at the reset synchronizer's
+second flop.
+
+Hold budgets
+~~~~~~~~~~~~
+
+The minimum port delays that the block needs come from the routed layout of
+the release (route-9), timed at each corner in a session of its own with the
+views' constraints and parasitics (``make port-hold``, scripts/port_hold.tcl).
+They count from the same reference edge as the budgets above, and include the
+hold uncertainty of 8 ps and the derates. For an input the figure is the
+earliest the data may change: a negative figure is that many picoseconds before
+the reference edge. For an output it is the hold that a receiver may ask of
+the block after the reference edge. The stream and APB ports are timed in the
+functional mode, and the scan ports in the shift mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 14 16
+
+   * - Ports
+     - Direction
+     - SS
+     - TT
+     - FF
+     - Worst port at FF
+   * - ``s_iq_*``
+     - input
+     - -49.8 ps
+     - -36.1 ps
+     - -21.0 ps
+     - ``s_iq_tdata[143]``
+   * - ``s_iq_*``
+     - output
+     - +121.1 ps
+     - +76.0 ps
+     - +51.0 ps
+     - ``s_iq_tready``
+   * - ``s_ch_*``
+     - input
+     - -61.8 ps
+     - -37.8 ps
+     - -23.9 ps
+     - ``s_ch_tdata[199]``
+   * - ``s_ch_*``
+     - output
+     - +121.9 ps
+     - +82.4 ps
+     - +60.8 ps
+     - ``s_ch_tready``
+   * - ``m_llr_*``
+     - input
+     - -88.0 ps
+     - -56.3 ps
+     - -37.2 ps
+     - ``m_llr_tready``
+   * - ``m_llr_*``
+     - output
+     - +77.4 ps
+     - +50.4 ps
+     - +35.7 ps
+     - ``m_llr_tdata[25]``
+   * - ``apb_*``
+     - input
+     - -48.1 ps
+     - -25.9 ps
+     - -13.5 ps
+     - ``apb_paddr[10]``
+   * - ``apb_*``
+     - output
+     - +217.8 ps
+     - +147.3 ps
+     - +104.8 ps
+     - ``apb_prdata[30]``
+   * - ``scan_*`` (shift mode)
+     - input
+     - -36.5 ps
+     - -31.0 ps
+     - -24.5 ps
+     - ``scan_in[5]``
+   * - ``scan_*`` (shift mode)
+     - output
+     - +122.1 ps
+     - +77.7 ps
+     - +53.6 ps
+     - ``scan_out[12]``
+
+Every input may therefore change right at the reference edge (a minimum input
+delay of 0) with margin at every corner, the least being the APB inputs at FF
+(13.5 ps before the edge would still hold), and every output holds for at least
+35.7 ps after the edge at FF.
 
 Resets and bring-up
 -------------------
@@ -373,10 +473,14 @@ Power-up                Run both clocks, hold ``rst_n`` and ``apb_presetn`` low
                         estimator with them. When the APB domain has been in
                         reset during the core reset, the block takes the first
                         channel beat as the start of a whole slot.
-``rst_n`` alone         The upstream blocks may run on. The ports follow
-                        ``rst_n`` three core clock edges late, and a beat that
-                        moves in those cycles is lost with the traffic in
-                        flight. The core reloads the configuration that
+``rst_n`` alone         The upstream blocks may run on. ``s_iq_tready``,
+                        ``s_ch_tready`` and ``m_llr_tvalid`` fall just after
+                        the second core clock edge at which ``rst_n`` is
+                        sampled low, a cycle before the traffic state is
+                        cleared, and a beat that moves at the first or second
+                        edge is lost with the traffic in flight. A waiting LLR
+                        beat is withdrawn, and the carrier symbol in progress
+                        ends without tlast, so the decoder drops it. The core reloads the configuration that
                         software last applied, without software action, and
                         takes up traffic at the next slot boundary. The first
                         LLRs after it start a slot.
@@ -400,7 +504,9 @@ The order of bring-up after power-up:
 2. Software writes ``SLOT_CFG`` and, for each carrier, ``CARRIER_CFG``,
    ``BUNDLE_MAP``, ``CB_MAP``, ``CB_LEN_SHORT`` and ``CB_LEN_LONG``.
 3. Software writes 1 to ``CTRL.APPLY`` and waits until ``CTRL.APPLY`` reads 0
-   and ``STATUS[1]`` reads 1. Until then ``s_iq_tready`` and ``s_ch_tready``
+   and ``STATUS[1]`` reads 1. The write is refused with ``apb_pslverr``, and
+   changes nothing, while any carrier's ``BUNDLE_MAP`` has COUNT 0 or FIRST +
+   COUNT above 69. Until then ``s_iq_tready`` and ``s_ch_tready``
    are low (Merapi-ULRX interface, section "Configuration transfer").
 4. The channel estimator and the fronthaul block start. A configuration binds
    to the next slot whose first channel beat the core accepts, and a new set
@@ -420,7 +526,7 @@ port budgets of 3 ns and the slacks of section `Port budgets`_. The scan flop
 has only an inverting output. Each stage inverts, and a chain of odd length
 inverts from end to end. The chains are stitched by location in each layout,
 and the order of flops in a chain is that of the netlist of the same layout.
-Chains of the routed layout of run route-8:
+Chains of the routed layout of run route-9:
 
 =========== ============== ============== ======================
 Chains      Clock pin      Flops a chain  End to end
@@ -431,7 +537,7 @@ Chains      Clock pin      Flops a chain  End to end
 All 16                     19,469 in all
 =========== ============== ============== ======================
 
-The shift simulation of the routed netlist of the release run passed all 16
+The shift simulation of the routed netlist of release 1.1's run passed all 16
 chains. It runs in two states and does not see an unknown value on
 ``scan_out``, and capture is not simulated.
 
