@@ -23,13 +23,9 @@ show, and bench runs core_reset and core_stall then fail on release 1.0 and
 pass on 1.1 (record "Bench checks of release 1.1").
 
 The gate puts the reset's flop, and its tree as synthesis first builds it, on
-three output paths. The synthesis estimate named it the latest path:
-
-.. code-block:: text
-
-   [FLOW-040] 105489 cells, 19469 of them registers, area 39231.5; the clock of 714 ps
-     is missed by 60 ps, by an estimate of the layout
-   [FLOW-046] the latest path runs from u_core_reset/stage[1]$_DFF_P_/QN to m_llr_tvalid
+three output paths. Synthesis then estimated the clock missed by 60 ps after
+layout (35 ps for release 1.0's RTL), and named as its latest path the one from
+the core reset synchronizer's second flop to ``m_llr_tvalid``.
 
 Layout closes it without help. On the sign-off parasitics of route-9 at SS the
 three outputs have 20.5 ps (``s_ch_tready``), 38.1 ps (``s_iq_tready``) and
