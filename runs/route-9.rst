@@ -27,9 +27,10 @@ three output paths. Synthesis then estimated the clock missed by 60 ps after
 layout (35 ps for release 1.0's RTL), and named as its latest path the one from
 the core reset synchronizer's second flop to ``m_llr_tvalid``.
 
-Layout closes it without help. On the sign-off parasitics of route-9 at SS the
-three outputs have 20.5 ps (``s_ch_tready``), 38.1 ps (``s_iq_tready``) and
-40.1 ps (``m_llr_tvalid``) from ``u_core_reset.stage[1]``.
+Layout closes it without help. At SS the sign-off timer gives the worst of the
+three, ``s_ch_tready`` from ``u_core_reset.stage[1]``, 36.9 ps; the layout
+program's timer on the same parasitics reads 20.5 ps for ``s_ch_tready``,
+38.1 ps for ``s_iq_tready`` and 40.1 ps for ``m_llr_tvalid``.
 
 Clock insertion delay
 ---------------------
