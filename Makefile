@@ -26,7 +26,7 @@ define layout_step
 	  || (tail -n 20 $(LOGS)/$(2).log; false)
 endef
 
-.PHONY: synth kit floorplan place cts route eco final views check-views check-views-bad port-hold image check check-floorplan check-rules check-clock signoff early equivalence equivalence-bad clean
+.PHONY: synth kit floorplan place cts route eco final views views-of check-views check-views-bad port-hold image check check-floorplan check-rules check-clock signoff early equivalence equivalence-bad clean
 
 # content stamps
 # A stage depends on a stamp of its source files, which is rewritten only when
@@ -93,6 +93,10 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(STAMPS)/gds.sum
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 views: $(RESULTS)/6_final.gds
+	$(MAKE) views-of
+
+# the views of the layout in RESULTS, which a second make can point at another layout
+views-of:
 	mkdir -p $(VIEWS) $(LOGS)
 	$(FLOW_ENV) VIEWS_DIR=$(VIEWS) FLOW_STAGE=views FLOW_INPUT=6_final $(call LAYOUT,flow/views.tcl) \
 	  > $(LOGS)/views.log 2>&1 || (tail -n 20 $(LOGS)/views.log; false)
@@ -181,13 +185,23 @@ equivalence-bad: $(RESULTS)/6_final.odb
 	status=0; $(call EQUIVALENCE,$(BUILD)/equivalence-bad,$(BUILD)/equivalence-bad-netlist/6_final.v,$(BUILD)/synth/stages) \
 	  || status=$$?; echo "equivalence-bad: exit $$status"; test $$status -eq 1
 
-# the whole sign-off from a clean build, then the project's own checks; all run before the verdict
+include eco/eco.mk
+
+# the whole sign-off from a clean build of the frozen level and of ECO 1, then the project's own
+# checks on the ECO's layout; all run before the verdict
+# The two configurations run one after the other. Side by side at 4 checks each, with the own checks
+# beside them, the machine ran out of memory and the second run was stopped (record "ECO 1"). The
+# checks of the frozen layout are those of release 1.1, whose layout this build repeats exactly.
 SIGNOFF_ARGS ?=
-OWN_CHECKS := check-floorplan check-rules check-clock xcheck scan-shift equivalence views check-views
-signoff: $(RESULTS)/6_final.gds
+SIGNOFF_JOBS ?= 4
+ECO_CHECKS := eco-check-floorplan eco-check-rules eco-check-clock eco-xcheck eco-scan-shift eco-equivalence \
+              eco-views eco-check-views
+signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
+	sha256sum $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
 	status=0; \
-	signoff run signoff/ulrx.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	signoff run signoff/ulrx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/ulrx_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k $(ECO_CHECKS) THREADS=4 || status=1; \
 	exit $$status
 
 clean:
