@@ -189,11 +189,13 @@ include eco/eco.mk
 
 # the whole sign-off from a clean build of the frozen level and of ECO 1, then the project's own
 # checks on the ECO's layout; all run before the verdict
-# The two configurations run one after the other. Side by side at 4 checks each, with the own checks
-# beside them, the machine ran out of memory and the second run was stopped (record "ECO 1"). The
-# checks of the frozen layout are those of release 1.1, whose layout this build repeats exactly.
+# The two configurations run one after the other, 8 checks at a time. Side by side at 4 checks each,
+# with the own checks beside them, the machine ran out of memory and the second run was stopped
+# (record "ECO 1"); one run alone at 8 checks fitted in release 1.1's release run, in about half the
+# time of 4. The checks of the frozen layout are those of release 1.1, whose layout this build
+# repeats exactly.
 SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 ECO_CHECKS := eco-check-floorplan eco-check-rules eco-check-clock eco-xcheck eco-scan-shift eco-equivalence \
               eco-views eco-check-views
 signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
