@@ -216,44 +216,47 @@ write of an address not listed returns 0, changes nothing and sets apb_pslverr.
      - RW
      - 14
      - [3:0] SYMBOLS, data symbols a slot (1 to 14)
-   * - 0x100+0x20c
+   * - 0x100 + 0x20 c
      - CARRIER_CFG
      - RW
      - 0
      - [0] ENABLE, [2:1] LAYERS minus 1, [5:4] MOD (0 QPSK, 1 16QAM, 2 64QAM, 3 256QAM)
-   * - 0x104+0x20c
+   * - 0x104 + 0x20 c
      - BUNDLE_MAP
      - RW
      - 0x100
      - [6:0] FIRST bundle, [14:8] COUNT (1 to 69, FIRST+COUNT at most 69)
-   * - 0x108+0x20c
+   * - 0x108 + 0x20 c
      - CB_MAP
      - RW
      - 0
      - [7:0] COUNT of code blocks, [15:8] SHORT, blocks of the short length
-   * - 0x10C+0x20c
+   * - 0x10C + 0x20 c
      - CB_LEN_SHORT
      - RW
      - 8
      - [19:0] LLRs a short block
-   * - 0x110+0x20c
+   * - 0x110 + 0x20 c
      - CB_LEN_LONG
      - RW
      - 8
      - [19:0] LLRs a long block
 
-c is the carrier, 0 to 2. Bits not listed read 0 and ignore writes. The
+c is the carrier, 0 to 2, so carrier 1's CARRIER_CFG lies at 0x120. Bits not
+listed read 0 and ignore writes, and a write to ID or STATUS is ignored without
+apb_pslverr. The
 registers from SLOT_CFG up form the working set. Writing 1 to CTRL.APPLY copies
 the working set into the applied set and transfers the applied set to the core.
 While APPLY reads 1, a write to any register of the working set or to CTRL is
 refused with apb_pslverr and changes nothing. A reload of the applied set after
 a core reset also makes APPLY read 1, so a write that meets it is refused in the
 same way and software repeats it after APPLY reads 0. While the working set holds
-a BUNDLE_MAP with COUNT 0 or FIRST + COUNT above 69, in any carrier, enabled or
-not, a write to CTRL is refused with apb_pslverr and changes nothing, so such a
-map is never applied. Any other configuration that breaks a stated range gives
-undefined output, and does not stop the block, except SYMBOLS of 0 or 15: these
-are not refused, and they can hold the streams until a core reset.
+SYMBOLS outside 1 to 14, or a BUNDLE_MAP with COUNT 0 or FIRST + COUNT above 69
+in any carrier, enabled or not, a write to CTRL is refused with apb_pslverr and
+changes nothing, so such a set is never applied and the slots keep the set
+committed before. FIRST + COUNT is taken in full, so FIRST 64 with COUNT 64 is
+refused although its 7-bit sum would wrap. Any other configuration that breaks a
+stated range gives undefined output, and does not stop the block.
 
 Configuration transfer
 ----------------------
@@ -300,21 +303,26 @@ An APB reset (apb_presetn low) takes effect through the two-flop reset
 synchronizer of the APB domain. Counting from the first APB clock edge at which
 apb_presetn is sampled low, apb_pready falls just after the second edge, and
 the registers are reset at the third, so an access that completes at the first
-or second edge takes effect, and an APPLY written then is handled as one that
-meets the reset below. The reset returns the registers and the applied set to
-their reset values, marks the applied set as not valid, and cancels a pending
+or second edge is served without apb_pslverr for its own reasons and takes
+effect until the third edge. The reset returns the registers and the applied set
+to their reset values, marks the applied set as not valid, and cancels a pending
 APPLY whose request has not yet reached the core. The core keeps running on its
-committed configuration. A request that has reached the core is committed,
-because the core copies the set within a few core cycles of the request, long
-before the next APB clock edge (the three-cycle check discards a copy only if
-the request falls within those cycles). While the APB domain is in reset,
+committed configuration. The request of an APPLY rises at the second APB edge
+after the write, so an APPLY that completes at the first or second edge of the
+reset is always cancelled. One that completes at the edge before the first
+raises its request at the second edge, and it is committed, because the core
+copies and commits the set within seven core cycles (5 ns) of the request,
+before the third edge (the three-cycle check discards a copy only if the request
+falls within those cycles). While the APB domain is in reset,
 including the two cycles of its synchronizer after apb_presetn rises,
 apb_pready is low, so an access in the first cycle after the reset ends is held
 with wait states and then served.
 
 After a core reset the core waits for a valid applied set. If an APB reset has
 cleared it, or none has been applied since power-up, the streams stay held and
-STATUS[1] reads 0 until software writes APPLY.
+STATUS[1] reads 0 until software writes APPLY. A core held in reset takes no
+request, so an APPLY that meets an APB reset while the core is in reset is
+always cancelled, whichever edge it completes at, and the core then waits.
 
 Shared resources
 ----------------
@@ -332,12 +340,15 @@ halves)                                  are at least 4 cycles apart, so at most
                                          its first beat.
 Antenna-buffer read and decompressor     The read goes first, the write waits.
 write on one bank in one cycle
-APB write while APPLY is pending         Refused with apb_pslverr, no change
+Write to the working set or CTRL while   Refused with apb_pslverr, no change
+APPLY is pending
 APPLY and a core reset                   The core reloads the applied set after
                                          its reset, whichever came first
 APPLY and an APB reset                   Cancelled if the request has not reached
-                                         the core, else committed; the core keeps
-                                         running in both cases
+                                         the core, which is always so for an APPLY
+                                         at the reset's first or second edge, else
+                                         committed; the core keeps running in both
+                                         cases
 Back-to-back slots with different        Each slot uses the set committed before
 configurations                           its first channel beat
 Channel stream for slot n+2 while slot n The channel stream is held until the
@@ -353,8 +364,9 @@ sent                                     discarded and the channel stream is hel
                                          until a core reset
 APPLY write while a reload after a core  Refused with apb_pslverr
 reset is pending
-CTRL write while a carrier's BUNDLE_MAP  Refused with apb_pslverr, no change; the
-has COUNT 0 or FIRST + COUNT above 69    slots keep the set committed before
+CTRL write while SYMBOLS lies outside 1  Refused with apb_pslverr, no change; the
+to 14, or a carrier's BUNDLE_MAP has     slots keep the set committed before
+COUNT 0 or FIRST + COUNT above 69
 ======================================== ==========================================
 
 Throughput and latency

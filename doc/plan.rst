@@ -1047,15 +1047,22 @@ core_reset     ``rst_n`` alone in mid-traffic, with a unit's clock gate closed
                and a beat held, a transfer offered in the first cycle after the
                reset, and IQ of a slot offered before its weights
 apb_reset      ``apb_presetn`` alone with ``CTRL.APPLY`` pending, and an access
-               in the first cycle after the reset
+               in the first cycle after the reset; after ECO 1 also a write and
+               an APPLY that complete at the first and at the second edge of
+               the reset
 cfgchange      Modulation and layers changed between back-to-back slots under
-               LLR backpressure
+               LLR backpressure; after ECO 1 also APPLY refused with SYMBOLS 0
+               and 15 while slots run, each followed by a slot checked against
+               the model
 codeblocks     Several code blocks of both lengths in one slot
 pair3          Bundle numbers that reach pair 3 of the weight store from both
                halves
 tlasterr       ``tlast`` at wrong positions on both input streams
 registers      Reset values, access rules, strobes and ``apb_pslverr`` of every
-               register
+               register; after ECO 1 also SYMBOLS 0 and 15 refused and 1 and 14
+               applied, FIRST 64 with COUNT 64 and FIRST 127 with COUNT 127
+               refused, and APPLY at the first and second edge of an APB reset
+               with the core waiting
 ============== ===============================================================
 
 Besides the three design assertions of section `Pipeline and latency`_, the
@@ -1156,3 +1163,93 @@ that breaks it.
    * - Layout
      - DRC and LVS as a stock block, antennas, routing
      - Signoff
+
+=====
+ECO 1
+=====
+
+Release 1.1 accepted SYMBOLS of 0 or 15 at APPLY. With SYMBOLS 0 a slot whose
+channel beats arrive and whose IQ never comes does not close its half, and the
+channel stream is then held until a core reset (review finding D-02). ECO 1
+refuses a write to CTRL while SYMBOLS lies outside 1 to 14, exactly as for an
+out-of-range bundle map, and is made as a change to the routed release 1.1
+layout.
+
+Frozen design
+=============
+
+The RTL, constraints, flow scripts, tool scripts and testbench of release 1.1
+stay as they are, so that make rebuilds the route-9 layout byte for byte, and
+the configuration ``ulrx`` signs it off as before. The change is two patches in
+``eco/``, applied by make to a copy of the sources: the RTL patch adds the
+SYMBOLS term to the CTRL refusal of ``ulrx_apb_regs``, and the bench patch
+carries the new checks of the testbench, the reference model and the register
+unit bench. The bench patch alone on the frozen RTL must fail.
+
+Change of the netlist
+=====================
+
+The patched copy is synthesized with the frozen script and constraints. Its
+netlist is not a local edit of the frozen one, because synthesis of the whole
+design rearranges logic in every unit, so the gate patch is derived by
+comparing functions, not structure.
+
+1. The region is every register and output of the modules that the RTL patch
+   touches, and every endpoint that reads their registers (730 endpoints).
+2. The function of each endpoint, in terms of the inputs and the register and
+   memory outputs, is built as a binary decision diagram in both the routed
+   netlist and the patched one. Registers and memories pair by instance name,
+   ``scan_en`` is held at 0, and the scan pins of the flops are not endpoints,
+   so the chains of the layout do not count as changes. The endpoints that
+   differ are the changed ones:
+   ``apb_pslverr``, the 229 bits of the applied set, ``apply_start`` and
+   ``applied_valid``.
+3. A rectification net is sought among the routed nets that feed every changed
+   endpoint: a net whose new value repairs them all. Its new function is the old
+   net joined, by OR or AND, with one net of the patched netlist, and every
+   endpoint behind it is checked with the joined function in place.
+4. The cone of that synthesized net is copied down to nets that the routed
+   design already has, matched by function, and the loads of the rectification
+   net move to the joining gate.
+
+For ECO 1 this gives ten gates and no flop. The joining OR2 takes the refusal
+term of the routed netlist and the new SYMBOLS term, and two loads move to it.
+``eco/difference.py`` writes the patch and its report. The proof that the
+routed ECO netlist equals the patched RTL is the equivalence check, with
+unknown values of the RTL as free values.
+
+Layout
+======
+
+The ECO runs on the final database of route-9. Each new gate is placed at the
+centre of the cells that drive and load it, but never within 25 um of the
+point (20.36, 154.17) um, where release 1.1 has its highest VDD drop. The
+grid is shared, so the drop there still rises by the gates' small current, and
+the sign-off drop check gives the figure. A gate whose centre falls inside that
+circle is moved out along the line from the point. Fillers and decaps within 4 um along the row and 1 um
+across it give up their sites, every start cell is locked, and the legalizer
+moves only the new gates. Only the nets that the patch touches lose their wires
+and are routed again, the clock trunks keep their layers, and fill, supply
+connection, GDS and views follow as in the frozen flow.
+
+The ECO's own targets, set from the difference before the layout run, are
+ten cells added, none moved or removed, and at most 30 nets routed again (the
+ten new nets and the twenty routed nets that the gates read or whose loads
+move). Fill cells are not counted, and no buffer or diode is expected, since
+the nets stay within a few micrometres. Its timing targets are those of release
+1.1: setup slack of at least 0 and hold slack of at least +5 ps in both modes at
+every corner. The new gates lie in the APB domain, on register paths to the
+applied set within the 10 ns period, and on the path from the APB registers to
+``apb_pslverr``, which has the 5 ns left by the output budget.
+
+Sign-off of the ECO
+===================
+
+The configuration ``ulrx_eco1`` has the limits of ``ulrx``, the patched copy as
+its design, the patched synthesis as its synthesized netlist, and a frozen
+table that starts from the rebuilt route-9 layout and keeps its ports, pin
+shapes and order, outline, placement of every start cell and clock tree.
+``make signoff`` builds both layouts from a clean checkout, runs the sign-off
+command on both configurations, and runs the project's own checks on the ECO's
+layout: floorplan and scan, rules, clock, the four-state reset check, the scan
+shift of all 16 chains, equivalence and the views with their check.
