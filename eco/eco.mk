@@ -25,7 +25,7 @@ ECO_FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT) RESULTS_DIR=$(ECO_RES
 
 .PHONY: equivalence-of eco-difference-bad eco-src eco-synth eco-difference eco-layout eco-final eco-bench eco-bench-frozen-rtl eco-unit-config \
         eco-model eco-views eco-check-views eco-check-floorplan eco-check-rules eco-check-clock eco-xcheck \
-        eco-scan-shift eco-equivalence eco-report eco-gate eco-image
+        eco-scan-shift eco-equivalence eco-report eco-gate eco-image eco-layout-bad eco-port-hold eco-bench-weak eco-unit-config-frozen-rtl
 
 # patched copies
 eco-src: $(ECO_SRC)/.patched
@@ -69,6 +69,23 @@ $(ECO_RESULTS)/6_final.odb: $(ECO)/difference.tcl $(RESULTS)/6_final.odb $(STAMP
 	$(ECO_FLOW_ENV) ECO_PATCH=$(ECO)/difference.tcl FLOW_STAGE=eco1 FLOW_INPUT=0_start \
 	  $(call LAYOUT,eco/eco1.tcl) > $(ECO_LOGS)/eco1.log 2>&1 || (tail -n 20 $(ECO_LOGS)/eco1.log; false)
 
+# the stage's own checks on bad inputs: a patch copy that moves one start cell after legalization
+# (eco/bad_moved.tcl), and one that puts a new gate on the VDD hot spot (eco/bad_hot_spot.tcl); the
+# stage must stop on each with its check's message
+ECO_BAD := $(ECO)/layout-bad
+eco-layout-bad: $(ECO)/difference.tcl $(RESULTS)/6_final.odb
+	for case in moved:'start cells moved' hot_spot:"within the hot spot's radius"; do \
+	  name=$${case%%:*}; message=$${case#*:}; dir=$(ECO_BAD)/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir/results $$dir/reports; \
+	  cp $(RESULTS)/6_final.odb $$dir/results/0_start.odb; \
+	  cat $(ECO)/difference.tcl eco/bad_$$name.tcl > $$dir/patch.tcl; \
+	  if $(ECO_FLOW_ENV) RESULTS_DIR=$$dir/results REPORTS_DIR=$$dir/reports ECO_PATCH=$$dir/patch.tcl \
+	    FLOW_STAGE=eco1 FLOW_INPUT=0_start $(call LAYOUT,eco/eco1.tcl) > $$dir/log.txt 2>&1; then \
+	    echo "eco-layout-bad: $$name: the stage passed"; exit 1; fi; \
+	  grep -q "eco-bad:" $$dir/log.txt || { echo "eco-layout-bad: $$name: no fault injected"; exit 1; }; \
+	  grep "$$message" $$dir/log.txt || { echo "eco-layout-bad: $$name: stopped without the check"; tail -n 20 $$dir/log.txt; exit 1; }; \
+	done
+
 eco-final: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(STAMPS)/eco1_gds.sum
 	klayout -zz -r flow/gds.py -rd platform=$(PLATFORM_DIR) -rd def=$(ECO_RESULTS)/6_final.def -rd out=$@ \
@@ -83,6 +100,20 @@ eco-bench-frozen-rtl: $(ECO_SRC)/.patched
 	  > $(ECO)/bench-frozen-rtl.log 2>&1
 	grep FAIL $(ECO)/bench-frozen-rtl.log
 
+# the new bench checks against weaker copies of the RTL patch (eco/weak/*.patch, applied on top of the
+# patched copy): the run registers must fail on each; cfgchange is run and shown beside it
+ECO_WEAK := $(ECO)/weak
+eco-bench-weak: $(ECO_SRC)/.patched
+	for patch in eco/weak/*.patch; do \
+	  name=$$(basename $$patch .patch); dir=$(ECO_WEAK)/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) $$dir/; \
+	  patch -s -p1 -d $$dir < $$patch || exit 1; \
+	  $(MAKE) --no-print-directory -C $$dir -f $(CURDIR)/tests/bench.mk bench BENCH_DIR=$(CURDIR)/$$dir/bench \
+	    BENCH_RUNS="registers cfgchange" > $$dir/bench.log 2>&1; \
+	  echo "$$name:"; grep -E '^(registers|cfgchange) ' $$dir/bench.log || { tail -n 20 $$dir/bench.log; exit 1; }; \
+	  grep -q '^registers *FAIL' $$dir/bench.log || { echo "eco-bench-weak: $$name: registers passed"; exit 1; }; \
+	done
+
 eco-unit-config: $(ECO_SRC)/.patched
 	mkdir -p $(ECO)/unit
 	sed -e 's#^rtl/#$(ECO_SRC)/rtl/#' -e 's#^tests/#$(ECO_SRC)/tests/#' tests/unit/config/config.f > $(ECO)/unit/config.f
@@ -93,6 +124,18 @@ eco-unit-config: $(ECO_SRC)/.patched
 	$(call UNIT_SIM4,$(ECO)/unit/config.f,config_tb,) > $(ECO)/unit/run4.log 2>&1 \
 	  || (tail -n 20 $(ECO)/unit/run4.log; false)
 	tail -n 1 $(ECO)/unit/run4.log
+
+# the register unit bench of the bench patch on the frozen RTL, which must fail
+eco-unit-config-frozen-rtl: $(ECO_SRC)/.patched
+	mkdir -p $(ECO)/unit-frozen-rtl
+	sed -e 's#^rtl/#$(ECO_BENCH_ONLY)/rtl/#' -e 's#^tests/#$(ECO_BENCH_ONLY)/tests/#' tests/unit/config/config.f \
+	  > $(ECO)/unit-frozen-rtl/config.f
+	verilator --binary --timing --assert -Wno-fatal -j 4 --top-module config_tb \
+	  -Mdir $(ECO)/unit-frozen-rtl/config -o config_tb -f $(ECO)/unit-frozen-rtl/config.f \
+	  > $(ECO)/unit-frozen-rtl/build.log 2>&1
+	! $(ECO)/unit-frozen-rtl/config/config_tb > $(ECO)/unit-frozen-rtl/run.log 2>&1
+	grep -m 1 FAIL $(ECO)/unit-frozen-rtl/run.log
+	grep 'CONFIG UNIT FAIL' $(ECO)/unit-frozen-rtl/run.log
 
 eco-model: $(ECO_SRC)/.patched
 	cd $(ECO_SRC) && python3 model/test_model.py && python3 model/gen_cases.py --check
@@ -132,6 +175,10 @@ eco-views: $(ECO_RESULTS)/6_final.gds
 
 eco-check-views:
 	$(MAKE) check-views RESULTS=$(ECO_RESULTS) VIEWS=$(ECO)/views CHECK_VIEWS=$(ECO)/check-views
+
+# hold budgets at the ports of the ECO's layout, from its views (make port-hold)
+eco-port-hold:
+	$(MAKE) port-hold RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) VIEWS=$(ECO)/views PORT_HOLD=$(ECO)/port-hold
 
 eco-report: $(ECO_REPORTS)/report.log
 $(ECO_REPORTS)/report.log: $(ECO_RESULTS)/6_final.odb $(STAMPS)/report.sum

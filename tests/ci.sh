@@ -83,18 +83,20 @@ collect() {
 background signoff_function signoff_step signoff/ulrx.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out build/signoff/function
 
-# ECO 1: the patched copy, its function checks, its register unit bench, model and reset check
+# ECO 1: the patched copy, its function checks, its register unit bench, model and reset check, and
+# the register unit bench of the bench patch on the frozen RTL, which must fail
 step eco_sources make eco-src
 background eco_function signoff_step signoff/ulrx_eco1.toml --only lock,design,bench,coverage,mutants -j 3 \
     --out build/signoff/eco_function
-step eco_tests make eco-unit-config eco-model eco-xcheck
+step eco_tests make eco-unit-config eco-model eco-xcheck eco-unit-config-frozen-rtl
 
 # layout flow at full size through detailed routing and the GDS
 step flow make final THREADS=8
 
 # ECO 1 on the routed layout, beside the checks of the frozen one: synthesis of the patched copy, the
-# gate patch, routing and its gate, and the proof of the routed ECO netlist against the patched RTL
-background eco_round make eco-final eco-report eco-gate eco-equivalence THREADS=4
+# gate patch, routing and its gate, the proof of the routed ECO netlist against the patched RTL, and
+# the stage's own checks on a moved start cell and a gate on the hot spot, which must stop it
+background eco_round make eco-final eco-report eco-gate eco-equivalence eco-layout-bad THREADS=4
 # the clock check reads three corners in a single thread, so it runs beside the rest
 background clock_check make check-clock
 step flow_views make views THREADS=8
