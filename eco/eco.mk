@@ -100,18 +100,22 @@ eco-bench-frozen-rtl: $(ECO_SRC)/.patched
 	  > $(ECO)/bench-frozen-rtl.log 2>&1
 	grep FAIL $(ECO)/bench-frozen-rtl.log
 
-# the new bench checks against weaker copies of the RTL patch (eco/weak/*.patch, applied on top of the
-# patched copy): the run registers must fail on each; cfgchange is run and shown beside it
+# the new bench checks against weaker copies of the patched sources (eco/weak/*.patch, applied on top of
+# the patched copy): the runs registers, cfgchange and apb_reset are run on each, and the run that the
+# patch's first line names after "must fail:" must fail
 ECO_WEAK := $(ECO)/weak
 eco-bench-weak: $(ECO_SRC)/.patched
 	for patch in eco/weak/*.patch; do \
 	  name=$$(basename $$patch .patch); dir=$(ECO_WEAK)/$$name; \
+	  must=$$(head -n 1 $$patch | sed -n 's/.*must fail: \([a-z0-9_]*\).*/\1/p'); \
+	  [ -n "$$must" ] || { echo "eco-bench-weak: $$name: no run named to fail"; exit 1; }; \
 	  rm -rf $$dir; mkdir -p $$dir; cp -r $(addprefix $(ECO_SRC)/,$(ECO_COPIED)) $$dir/; \
 	  patch -s -p1 -d $$dir < $$patch || exit 1; \
 	  $(MAKE) --no-print-directory -C $$dir -f $(CURDIR)/tests/bench.mk bench BENCH_DIR=$(CURDIR)/$$dir/bench \
-	    BENCH_RUNS="registers cfgchange" > $$dir/bench.log 2>&1; \
-	  echo "$$name:"; grep -E '^(registers|cfgchange) ' $$dir/bench.log || { tail -n 20 $$dir/bench.log; exit 1; }; \
-	  grep -q '^registers *FAIL' $$dir/bench.log || { echo "eco-bench-weak: $$name: registers passed"; exit 1; }; \
+	    BENCH_RUNS="registers cfgchange apb_reset" > $$dir/bench.log 2>&1; \
+	  echo "$$name (must fail: $$must):"; \
+	  grep -E '^(registers|cfgchange|apb_reset) ' $$dir/bench.log || { tail -n 20 $$dir/bench.log; exit 1; }; \
+	  grep -q "^$$must *FAIL" $$dir/bench.log || { echo "eco-bench-weak: $$name: $$must passed"; exit 1; }; \
 	done
 
 eco-unit-config: $(ECO_SRC)/.patched

@@ -1,4 +1,4 @@
-Weaker copy of the ECO 1 RTL patch: the bundle map sum FIRST + COUNT taken in 7 bits, so 64 + 64 wraps (make eco-bench-weak)
+Weaker copy of the ECO 1 RTL patch: the bundle map sum FIRST + COUNT taken in 7 bits, so 64 + 64 wraps (make eco-bench-weak; must fail: registers)
 --- a/rtl/ulrx_apb_regs.sv
 +++ b/rtl/ulrx_apb_regs.sv
 @@ -74,7 +74,7 @@

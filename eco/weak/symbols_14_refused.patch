@@ -1,4 +1,4 @@
-Weaker copy of the ECO 1 RTL patch: SYMBOLS 14 refused as well (make eco-bench-weak)
+Weaker copy of the ECO 1 RTL patch: SYMBOLS 14 refused as well (make eco-bench-weak; must fail: registers)
 --- a/rtl/ulrx_apb_regs.sv
 +++ b/rtl/ulrx_apb_regs.sv
 @@ -71,7 +71,7 @@
