@@ -16,3 +16,20 @@ ulrx,setup_slack_ns,0.010757
 ulrx,synth_cells,105465
 ulrx,timed_endpoints,83182
 ulrx,wire_length_um,991754
+ulrx_eco1,bench_cycles,52462
+ulrx_eco1,bench_re_per_us,350.1
+ulrx_eco1,bench_steady_end_ns,37172.6
+ulrx_eco1,bench_steady_start_ns,14141.8
+ulrx_eco1,cell_area_um2,19361
+ulrx_eco1,core_area_um2,83417.9
+ulrx_eco1,die_area_um2,84706.2
+ulrx_eco1,excepted_endpoints,944
+ulrx_eco1,exceptions,9
+ulrx_eco1,hold_slack_ns,0.0097
+ulrx_eco1,max_delays_ns,10.714
+ulrx_eco1,period_ns,0.714
+ulrx_eco1,power_mw,184.119
+ulrx_eco1,setup_slack_ns,0.010757
+ulrx_eco1,synth_cells,105845
+ulrx_eco1,timed_endpoints,83182
+ulrx_eco1,wire_length_um,991922
