@@ -30,6 +30,7 @@ route-8a    eco, GDS  105,196   -8.1     -0.017   9.4      none      0     43,75
 route-8     eco, GDS  105,196   -9.2     -0.021   9.9      none      0     43,591       cts-sinks, signoff-release
 route-9a    route     106,904   (no)     (no)     (no)     (no)      0     (not read)   route-9
 route-9     eco, GDS  105,489   -16.2    -0.033   10.0     none      0     43,613       route-9
+eco1-1      ECO, GDS  105,869   (no)     (no)     (no)     (no)      0     43,614       eco-1
 =========== ========= ========= ======== ======== ======== ========= ===== ============ ============================
 
 Area is the design area that the layout program reports (cells, taps and
@@ -105,3 +106,11 @@ capacity, all with free tracks); after the ECO step the flow's report gave
 setup +3.6 ps and hold +10.1 ps and the gate passed every item, and the clock
 check gave a mean insertion of 381.5 ps and skew 51.0, 34.2 and 27.8 ps (record
 route-9).
+
+Eco1-1 is ECO 1 on route-9's final database (``make eco-final``, about a
+minute at 8 threads after the synthesis of the patched copy and the patch
+search). Its synthesis column counts the patched copy's netlist, which serves
+only the patch search and the equivalence proof; the layout keeps route-9's
+cells and adds ten gates. There is no global route, so the timing columns are
+empty; on the extracted layout the flow's report gives setup +3.6 ps and hold
++10.1 ps, the same worst paths as route-9, and the gate passes every item.
