@@ -532,11 +532,12 @@ findings are D-01 to D-11. Their status is on the layout of release 1.1
      - medium
      - A CTRL write is refused while SYMBOLS lies outside 1 to 14, as for the
        bundle map.
-     - None yet. Bench run registers can check SYMBOLS 0 and 15 refused, 1 and
-       14 applied.
-     - open: not built, since it needs an RTL change; the interface now says
-       that SYMBOLS 0 or 15 is not refused and can hold the streams until a
-       core reset
+     - Bench runs registers (SYMBOLS 0 and 15 refused, 1 and 14 applied) and
+       cfgchange (refused APPLY between running slots, the next slot against
+       the model); register unit bench
+     - closed by ECO 1: the bench patch fails on release 1.1 and passes on
+       the ECO's RTL, in sign-off's bench run of ``ulrx_eco1`` too (record
+       run of release 1.2)
    * - D-03
      - A core reset drops ``m_llr_tvalid`` with a beat waiting, which the
        handshake rule of the LLR stream does not allow, and the carrier symbol
@@ -555,10 +556,14 @@ findings are D-01 to D-11. Their status is on the layout of release 1.1
        reset.
      - medium
      - The interface states the APB reset edge by edge, like the core's.
-     - None yet. Bench run apb_reset can complete a write and an APPLY at the
-       first and second edge.
-     - specified: the interface now states the edges; no run completes an
-       access at those two edges
+     - Bench runs apb_reset (a write and an APPLY at the first and at the
+       second edge, an access in the first cycle after) and registers (APPLY
+       at both edges with the core waiting)
+     - passed: the RTL agrees with the interface at every edge, and an APPLY
+       at the first or second edge is cancelled, as the interface now states
+       (record run of release 1.2); a copy whose register block enters the
+       reset one edge early fails apb_reset and registers at edge 2
+       (``make eco-bench-weak``)
    * - D-05
      - The requirements bound the latency from the antenna-buffer read to the
        LLR output at 15 cycles. The last LLRs of a QPSK RE at 3 layers leave at
@@ -594,9 +599,11 @@ findings are D-01 to D-11. Their status is on the layout of release 1.1
      - The shared-resources row on a refused map left out COUNT 0.
      - low
      - The row names COUNT 0 and FIRST + COUNT above 69.
-     - Bench run registers (COUNT 0, FIRST + COUNT of 70 and of 69)
-     - specified; registers passes. FIRST 64 with COUNT 64, whose 7-bit sum
-       would wrap, is not a directed case
+     - Bench run registers (COUNT 0, FIRST + COUNT of 70 and of 69, 64 + 64,
+       127 + 127)
+     - passed: FIRST 64 with COUNT 64 and FIRST 127 with COUNT 127 are
+       directed cases of bench run registers, refused (record run of release
+       1.2)
    * - D-09
      - "Accepts one bundle at most every 480 cycles" reads as a rate limit,
        while consecutive bundles are accepted 450 cycles apart.
@@ -627,3 +634,132 @@ pipeline table and its latency counts, reproduced by a cycle model of the
 specification, the credit loop (14 cycles, a depth of 14 beats at full rate and
 a bound that holds up to 16), the RE spread of four cycles and six with two
 stalls, and the port budget arithmetic.
+
+ECO 1 (release 1.2) changed the interface (the SYMBOLS refusal, the APB reset
+edge by edge) and added the ECO's plan to the specification. Both were reviewed
+by the same method against the requirements alone. The thirteen findings are
+E-01 to E-13, and their status is on the ECO's layout in the record run of
+release 1.2 (``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+23a73c7), or in the run named. The release run has not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 25 21 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E-01
+     - Fillers and decaps removed for the new gates, and the fill added after
+       them, would count as cells removed and added and break the frozen
+       placement, if fill counted.
+     - medium
+     - The plan states that fill is not counted. The sign-off frozen check
+       counts logic cells only.
+     - Sign-off ``frozen`` and ``goals`` on ``ulrx_eco1``
+     - passed: frozen and goals pass, 10 cells added and none removed, fill not counted (record run)
+   * - E-02
+     - A freed site can be the padding of a pin-dense neighbour, or a new gate
+       can be pin-dense itself, and break the padding rule.
+     - medium
+     - The ECO applies the flow's padding before legalizing, with every start
+       cell locked.
+     - Rule check on the ECO's layout
+     - passed: the rule check finds 22,768 pin-dense cells, all padded, on the ECO's layout (record run)
+   * - E-03
+     - Other nets' wires over the freed sites can short the new gates' pins, or
+       be ripped up beyond the 30 nets of the target.
+     - medium
+     - None beyond the router: it must end with no violation, and the count of
+       rerouted nets is a goal of the ECO's sign-off.
+     - Router DRC of the ECO stage; sign-off ``routing`` and ``goals``
+     - passed: router 0 violations, 30 nets routed again, sign-off routing passes (record run)
+   * - E-04
+     - Distance from the hot spot keeps the drop's rise there small, not zero,
+       and the plan did not say where a gate inside the circle goes.
+     - low
+     - The plan says the rise is small and moves such a gate out along the
+       line from the point.
+     - Sign-off ``ir`` on ``ulrx_eco1`` against route-9
+     - passed: VDD drop 2.616% against route-9's 2.616% (record run)
+   * - E-05
+     - The paths to ``apb_pslverr`` have 5 ns, not most of 10 ns, under the
+       output budget.
+     - low
+     - The plan gives the 5 ns.
+     - Sign-off ``slack`` on ``ulrx_eco1``, both modes and corners
+     - passed: setup +10.8 ps at SS, the paths to apb_pslverr keep over 3.8 ns (record run)
+   * - E-06
+     - A target of exactly ten added cells leaves no room for a repair buffer
+       or diode.
+     - low
+     - None needed: the nets stay within a few micrometres and no repair runs;
+       a buffer would show as a failed goal.
+     - Sign-off ``electrical``, ``antenna`` and ``goals``
+     - passed: no repair cell, electrical and goals pass (record run)
+   * - E-07
+     - The comparison did not say how registers pair or that scan is held,
+       and it is the project's own, not the equivalence checker.
+     - medium
+     - Registers pair by name, ``scan_en`` is held at 0 and scan pins are not
+       endpoints. The comparison only finds the patch, and the equivalence
+       checker proves the routed ECO netlist against the patched RTL.
+     - ``make eco-equivalence``; sign-off ``equiv``
+     - passed: the routed ECO netlist is proved equal to the patched RTL (record run)
+   * - E-08
+     - The plan named only ``make signoff``, which is outside CI.
+     - medium
+     - CI runs the ECO's function checks, the bench patch on the frozen RTL,
+       the ECO round through routing with its gate, and the equivalence proof.
+     - CI
+     - passed: CI on a clean clone runs every ECO step, 24 steps passed in 32 minutes
+   * - E-09
+     - The ECO's checks left out the SLVT share.
+     - low
+     - The floorplan check of the ECO's layout also runs the SLVT share. The
+       new gates are RVT.
+     - ``make eco-check-floorplan``
+     - passed: SLVT 9.8% of 128,059 instances on the ECO's layout (record run)
+   * - E-10
+     - An APPLY at edge 0 of an APB reset while the core is in reset had no
+       stated outcome.
+     - medium
+     - The interface states that it is cancelled and the core waits.
+     - Bench run registers (APB reset with the core held in reset)
+     - specified; the case runs in registers, which passes (record run)
+   * - E-11
+     - "0x100+0x20c" could be read as one sum.
+     - low
+     - Written as 0x100 + 0x20 c, with carrier 1's address as an example.
+     - Register unit bench
+     - specified
+   * - E-12
+     - The shared-resources row refused every write while APPLY is pending,
+       the text only writes to the working set or CTRL, and a write to a
+       read-only register had no outcome.
+     - low
+     - The row follows the text, and a write to ID or STATUS is ignored
+       without ``apb_pslverr``.
+     - Bench run registers
+     - specified; registers passes (record run)
+   * - E-13
+     - The bench cases were not listed, so a bench of SYMBOLS 0 alone would
+       have passed an RTL that still accepts 15.
+     - low
+     - The specification's run table lists the cases, and the bench checks 0,
+       1, 14 and 15.
+     - Bench runs registers and cfgchange; a copy of the RTL patch that
+       refuses only SYMBOLS 0 fails both
+     - passed: ``make eco-bench-weak`` (working tree of commit 11b9962), the
+       copies of the RTL patch that refuse SYMBOLS 0 only, or 14 or 1 too, and
+       one with the map sum in 7 bits, each fail registers
+
+The review worked through these parts and found no fault in them: the SYMBOLS
+and bundle-map boundaries (0, 1, 14, 15; COUNT 0; sums of 69, 70 and the wrap of
+64 + 64), the reset values passing the check, the APB reset edges 0 to 3 with
+an APPLY and without a core reset, a refused APPLY meeting a pending APPLY or a
+reload, the ECO rules of the requirements, the rectification with its proof,
+the net budget, and the absence of any new flop.

@@ -17,6 +17,43 @@ The figures in this document come from layout runs, and each table names its
 run. They change with every new layout of the block, while the rules and
 targets stay.
 
+Release 1.2
+-----------
+
+Release 1.2 is ECO 1 on the layout of release 1.1 (route-9). For software, a
+write to CTRL is now also refused with ``apb_pslverr`` while SLOT_CFG.SYMBOLS
+lies outside 1 to 14, and the set is then not applied, as for a bundle map past
+its range. Software must write SYMBOLS within range before APPLY and treat the
+error as a refused configuration. Merapi-ULRX interface also states the outcome
+of an APPLY at each edge of an APB reset.
+
+For the chip nothing physical changes: ports, pin shapes and order, outline,
+notch, reserved tracks, supply grid, clock tree and scan chains are those of
+release 1.1. Ten gates join the block in the APB register logic, placed in
+former filler sites at x 32 to 35 um, y 91 to 104 um, and 30 nets are routed
+again. The only port timing that moves is the clock-to-output of
+``apb_pslverr``, which gains the joining gate and its wire on its path:
+
+======== ===================== =====================
+Corner   Route-9 (rise, fall)  ECO 1 (rise, fall)
+======== ===================== =====================
+Slow     975.3, 946.5 ps       1,147.2, 1,152.2 ps
+Typical  664.4, 649.4 ps       778.9, 784.5 ps
+Fast     489.8, 482.5 ps       572.8, 578.3 ps
+======== ===================== =====================
+
+These are routed timing as ``make eco-check-views`` takes it in the record run
+of release 1.2, and as ``make check-views`` takes it for route-9 in the working
+tree of commit 11b9962. The output budget of the APB ports is 5 ns, so the chip
+keeps more than 3.8 ns at the slow corner. The hold budgets at the ports of
+the ECO's layout (``make eco-port-hold``, same working tree) equal route-9's in
+the table below at every port group and corner, but for the APB outputs at the
+fast corner, +104.7 ps against +104.8 ps. The hand-off views of
+release 1.2 are those of the ECO's layout (``make eco-views`` writes them into
+``build/eco1/views``), and the figures of the tables below are route-9's unless
+a table says otherwise; the ECO's sign-off gives the same figures within the
+changes listed in its record (runs, record "ECO 1").
+
 Outline
 -------
 
@@ -545,7 +582,9 @@ Views
 -----
 
 ``make views`` writes the views of the routed block into ``build/flow/views``,
-and ``make check-views`` holds them against the layout. Each
+and ``make check-views`` holds them against the layout. For release 1.2,
+``make eco-views`` and ``make eco-check-views`` do the same for the ECO's
+layout into ``build/eco1/views``. Each
 Liberty view is written in a session with its own corner alone loaded. With
 several corners loaded, the fast view would take the slow corner's
 clock-to-output and hide hold failures at the chip.
