@@ -85,6 +85,11 @@ What ECO 1 changed, against route-9 in the same record run:
 | Slack from the flow's report, extracted | setup +3.6 ps, hold +10.1 ps | setup +3.6 ps, hold +10.1 ps |
 | `apb_pslverr` clock-to-output, SS | 975.3 ps | 1,147.2 ps |
 
+The flow's report of both layouts (`make report`, `make eco-report`) and
+route-9's clock-to-output (`make check-views`) were run in the working tree of
+commit `11b9962`, on layouts of the same content as the record run's; the ECO's
+clock-to-output comes from `make eco-check-views` in the record run.
+
 The size bar of the sign-off command comes from the locked limit `cells =
 170000`, set at twice the estimate because synthesis settings alone move the
 count by half; the planned size of about 85,000 cells stands in the
@@ -140,8 +145,10 @@ views and their check, a report and gate of the routed layout against
 `signoff/pending`, the floorplan, rule and clock checks, the scan shift of every
 chain, an early sign-off run on the placed DEF and the equivalence proof, and
 for ECO 1 the patched copy, its register unit bench, model and reset checks, the
-ECO round through detailed routing with its gate, and the proof of the routed
-ECO netlist against the patched RTL. The last line counts the steps that passed
+register unit bench of the bench patch on the frozen RTL (which must fail), the
+ECO round through detailed routing with its gate, the proof of the routed ECO
+netlist against the patched RTL, and the ECO stage on a moved start cell and on
+a gate at the hot spot (which must stop it). The last line counts the steps that passed
 and failed.
 
 `make signoff` builds the frozen layout and then the ECO's from a clean
