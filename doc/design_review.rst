@@ -536,7 +536,7 @@ findings are D-01 to D-11. Their status is on the layout of release 1.1
        cfgchange (refused APPLY between running slots, the next slot against
        the model); register unit bench
      - closed by ECO 1: the bench patch fails on release 1.1 and passes on
-       the ECO's RTL, in sign-off's bench run of ``ulrx_eco1`` too (record
+       the ECO's RTL, in sign-off's bench run of ``ulrx_eco1`` too (release
        run of release 1.2)
    * - D-03
      - A core reset drops ``m_llr_tvalid`` with a beat waiting, which the
@@ -561,7 +561,7 @@ findings are D-01 to D-11. Their status is on the layout of release 1.1
        at both edges with the core waiting)
      - passed: the RTL agrees with the interface at every edge, and an APPLY
        at the first or second edge is cancelled, as the interface now states
-       (record run of release 1.2); a copy whose register block enters the
+       (release run of release 1.2); a copy whose register block enters the
        reset one edge early fails apb_reset and registers at edge 2
        (``make eco-bench-weak``)
    * - D-05
@@ -602,7 +602,7 @@ findings are D-01 to D-11. Their status is on the layout of release 1.1
      - Bench run registers (COUNT 0, FIRST + COUNT of 70 and of 69, 64 + 64,
        127 + 127)
      - passed: FIRST 64 with COUNT 64 and FIRST 127 with COUNT 127 are
-       directed cases of bench run registers, refused (record run of release
+       directed cases of bench run registers, refused (release run of release
        1.2)
    * - D-09
      - "Accepts one bundle at most every 480 cycles" reads as a rate limit,
@@ -638,9 +638,11 @@ stalls, and the port budget arithmetic.
 ECO 1 (release 1.2) changed the interface (the SYMBOLS refusal, the APB reset
 edge by edge) and added the ECO's plan to the specification. Both were reviewed
 by the same method against the requirements alone. The thirteen findings are
-E-01 to E-13, and their status is on the ECO's layout in the record run of
-release 1.2 (``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
-23a73c7), or in the run named. The release run has not been run.
+E-01 to E-13, and their status is on the ECO's layout in the release run of
+release 1.2 (``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit
+29b6f77, in which both configurations gave SIGNOFF PASS), or in the run named.
+The record run before it (``--record``, in a fresh clone of commit 23a73c7) gave
+the same results.
 
 .. list-table::
    :header-rows: 1
@@ -660,7 +662,7 @@ release 1.2 (``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
      - The plan states that fill is not counted. The sign-off frozen check
        counts logic cells only.
      - Sign-off ``frozen`` and ``goals`` on ``ulrx_eco1``
-     - passed: frozen and goals pass, 10 cells added and none removed, fill not counted (record run)
+     - passed: frozen and goals pass, 10 cells added and none removed, fill not counted (release run)
    * - E-02
      - A freed site can be the padding of a pin-dense neighbour, or a new gate
        can be pin-dense itself, and break the padding rule.
@@ -668,7 +670,7 @@ release 1.2 (``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
      - The ECO applies the flow's padding before legalizing, with every start
        cell locked.
      - Rule check on the ECO's layout
-     - passed: the rule check finds 22,768 pin-dense cells, all padded, on the ECO's layout (record run)
+     - passed: the rule check finds 22,768 pin-dense cells, all padded, on the ECO's layout (release run)
    * - E-03
      - Other nets' wires over the freed sites can short the new gates' pins, or
        be ripped up beyond the 30 nets of the target.
@@ -676,7 +678,7 @@ release 1.2 (``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
      - None beyond the router: it must end with no violation, and the count of
        rerouted nets is a goal of the ECO's sign-off.
      - Router DRC of the ECO stage; sign-off ``routing`` and ``goals``
-     - passed: router 0 violations, 30 nets routed again, sign-off routing passes (record run)
+     - passed: router 0 violations, 30 nets routed again, sign-off routing passes (release run)
    * - E-04
      - Distance from the hot spot keeps the drop's rise there small, not zero,
        and the plan did not say where a gate inside the circle goes.
@@ -684,14 +686,14 @@ release 1.2 (``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
      - The plan says the rise is small and moves such a gate out along the
        line from the point.
      - Sign-off ``ir`` on ``ulrx_eco1`` against route-9
-     - passed: VDD drop 2.616% against route-9's 2.616% (record run)
+     - passed: VDD drop 2.616% against route-9's 2.616% (release run)
    * - E-05
      - The paths to ``apb_pslverr`` have 5 ns, not most of 10 ns, under the
        output budget.
      - low
      - The plan gives the 5 ns.
      - Sign-off ``slack`` on ``ulrx_eco1``, both modes and corners
-     - passed: setup +10.8 ps at SS, the paths to apb_pslverr keep over 3.8 ns (record run)
+     - passed: setup +10.8 ps at SS, the paths to apb_pslverr keep over 3.8 ns (release run)
    * - E-06
      - A target of exactly ten added cells leaves no room for a repair buffer
        or diode.
@@ -699,7 +701,7 @@ release 1.2 (``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
      - None needed: the nets stay within a few micrometres and no repair runs;
        a buffer would show as a failed goal.
      - Sign-off ``electrical``, ``antenna`` and ``goals``
-     - passed: no repair cell, electrical and goals pass (record run)
+     - passed: no repair cell, electrical and goals pass (release run)
    * - E-07
      - The comparison did not say how registers pair or that scan is held,
        and it is the project's own, not the equivalence checker.
@@ -708,7 +710,7 @@ release 1.2 (``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
        endpoints. The comparison only finds the patch, and the equivalence
        checker proves the routed ECO netlist against the patched RTL.
      - ``make eco-equivalence``; sign-off ``equiv``
-     - passed: the routed ECO netlist is proved equal to the patched RTL (record run)
+     - passed: the routed ECO netlist is proved equal to the patched RTL (release run)
    * - E-08
      - The plan named only ``make signoff``, which is outside CI.
      - medium
@@ -722,14 +724,14 @@ release 1.2 (``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
      - The floorplan check of the ECO's layout also runs the SLVT share. The
        new gates are RVT.
      - ``make eco-check-floorplan``
-     - passed: SLVT 9.8% of 128,059 instances on the ECO's layout (record run)
+     - passed: SLVT 9.8% of 128,059 instances on the ECO's layout (release run)
    * - E-10
      - An APPLY at edge 0 of an APB reset while the core is in reset had no
        stated outcome.
      - medium
      - The interface states that it is cancelled and the core waits.
      - Bench run registers (APB reset with the core held in reset)
-     - specified; the case runs in registers, which passes (record run)
+     - specified; the case runs in registers, which passes (release run)
    * - E-11
      - "0x100+0x20c" could be read as one sum.
      - low
@@ -744,7 +746,7 @@ release 1.2 (``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
      - The row follows the text, and a write to ID or STATUS is ignored
        without ``apb_pslverr``.
      - Bench run registers
-     - specified; registers passes (record run)
+     - specified; registers passes (release run)
    * - E-13
      - The bench cases were not listed, so a bench of SYMBOLS 0 alone would
        have passed an RTL that still accepts 15.

@@ -42,9 +42,9 @@ Typical  664.4, 649.4 ps       778.9, 784.5 ps
 Fast     489.8, 482.5 ps       572.8, 578.3 ps
 ======== ===================== =====================
 
-These are routed timing as ``make eco-check-views`` takes it in the record run
-of release 1.2, and as ``make check-views`` takes it for route-9 in the working
-tree of commit 11b9962. The output budget of the APB ports is 5 ns, so the chip
+These are routed timing as ``make eco-check-views`` takes it in the release
+run of release 1.2 (equal to the record run's), and as ``make check-views``
+takes it for route-9 in the working tree of commit 11b9962. The output budget of the APB ports is 5 ns, so the chip
 keeps more than 3.8 ns at the slow corner. The hold budgets at the ports of
 the ECO's layout (``make eco-port-hold``, same working tree) equal route-9's in
 the table below at every port group and corner, but for the APB outputs at the

@@ -8,7 +8,9 @@ bench changes are the patches ``eco/rtl.patch`` and ``eco/bench.patch``, which
 stage ``eco/eco1.tcl`` on route-9's final database. Figures are from the record
 run unless another run is named: ``make signoff SIGNOFF_ARGS=--record`` with
 HOME unset, in a fresh clone of commit 23a73c7 with an empty build folder,
-8 checks at a time (the rule's default).
+8 checks at a time (the rule's default). The release run
+(``SIGNOFF_ARGS=--release``, in a second fresh clone, of commit 29b6f77, at the
+same count) gave the same figures; it has a section of its own below.
 
 The frozen layout
 -----------------
@@ -22,6 +24,8 @@ of ``ulrx`` read it under that digest:
    913a050cf7d43ca99c8f87a3d580dbce3bf128a86181cc6fb0ef2a918a83832d  release 1.1, build/flow/results/6_final.def
    913a050cf7d43ca99c8f87a3d580dbce3bf128a86181cc6fb0ef2a918a83832d  record run of 1.2, build/flow/results/6_final.def
    878afdba29ff3913a7d45d6f5dbb3ffd0e38dafc2323643449f1bf20d1fb85ae  record run of 1.2, build/eco1/results/6_final.def
+   913a050cf7d43ca99c8f87a3d580dbce3bf128a86181cc6fb0ef2a918a83832d  release run of 1.2, build/flow/results/6_final.def
+   878afdba29ff3913a7d45d6f5dbb3ffd0e38dafc2323643449f1bf20d1fb85ae  release run of 1.2, build/eco1/results/6_final.def
 
 Tests first
 -----------
@@ -118,8 +122,8 @@ The picture of the ECO's layout (``make eco-image``) differs from route-9's in
 20 of its 410,400 pixels, all within the box where the ten gates stand; it is
 now the README's picture.
 
-Sign-off
---------
+Sign-off: record run
+--------------------
 
 .. code-block:: text
 
@@ -200,9 +204,49 @@ the working tree of commit 11b9962) equal route-9's in the integration notes at
 every port group and corner, but for ``apb_prdata[30]`` at FF, +104.7 ps
 against +104.8 ps.
 
-Not run
--------
+Sign-off: release run
+---------------------
 
-The ``--release`` run of release 1.2 on a second fresh clone has not been run:
-the record run took 3 hours 34 minutes, and the release run at the same count
-of checks takes as long again, which did not fit in the time left beside it.
+``make signoff SIGNOFF_ARGS=--release`` with HOME unset, in a second fresh
+clone (of commit 29b6f77, the landed commit) with an empty build folder, 8
+checks at a time:
+
+.. code-block:: text
+
+   SIGNOFF PASS ulrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ulrx_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s      (each configuration)
+   PASS  goals        6 of 6 items passed, 0 s        (ulrx_eco1: cells_added 10, cells_moved 0, cells_removed 0, nets_rerouted 30)
+   PASS  frozen       6 of 6 items passed, 801 s      (ulrx_eco1: ports, pins, pin_order, outline, placement, clock_tree, 0 changes each)
+   drop/VDD  2.6157 % (at most 3), 18.3 mV at clkbuf_leaf_142_clk (20.358, 154.17)
+   figures (ulrx_eco1): bench_cycles=52462 bench_steady_start_ns=14142 bench_steady_end_ns=37173 bench_re_per_us=350.1 synth_cells=1.0584e+05 die_area_um2=84706 core_area_um2=83418 cell_area_um2=19361 wire_length_um=9.9192e+05 power_mw=184.12 period_ns=0.714 setup_slack_ns=0.010757 hold_slack_ns=0.0097 timed_endpoints=83182 exceptions=9 excepted_endpoints=944 max_delays_ns=10.714
+
+Both reports mark the run as a release run and list nothing as not run. The
+record check, which holds the main figures within 2% of ``runs/signoff.csv``
+(a slack within 2% of the period), passed 19 of 19 in both configurations, and
+the figures lines of both configurations equal the record run's digit for
+digit. The per-corner slacks, coverage (99.5% of lines, 98.8% of branches),
+mutants (96.7%, 95.0% in control logic, the same two survivors) and drop equal
+the record run's figures above.
+
+The run rebuilt route-9 and the ECO's layout with the digests of the record run
+(above). It began at 16:50; both layouts were built by 17:04, ``ulrx``'s
+sign-off ended at 18:31 and ``ulrx_eco1``'s at 19:52, and the project's checks
+on the ECO's layout ended at 20:08, all of them passing with the record run's
+figures: floorplan and scan (19,469 of 19,469 flops on 16 chains), SLVT 9.8%,
+rules (391 trunk nets, 22,768 pin-dense cells padded), clock (mean insertion
+381.5, 283.5 and 227.3 ps, skew 51.0, 34.2 and 27.8 ps), the four-state reset
+check (4,039 output checks), the scan shift of all 16 chains, the equivalence
+of the routed ECO netlist to the patched RTL (exit 0, equivalent), and the
+views with their check (within 1.0 ps of routed timing at every corner). The
+whole run took 3 hours 18 minutes; memory was not logged in this run.
+
+The hand-off views that the release run wrote equal the record run's byte for
+byte, but for the merged GDS, whose 1,590 differing bytes all lie in the
+modification and access times of its library and 265 structure headers.
+
+Sign-off's ``rtl`` check (the RTL against its synthesis) passes, with the
+command's note that it is not a full proof: 660 of 61,229 compare points of
+``ulrx_eco1`` (669 of ``ulrx``), in the demapper's LLR registers, rest on 20,000
+random cycles. The full proof of the routed ECO netlist against the patched
+RTL is ``make eco-equivalence``.

@@ -17,30 +17,31 @@ every memory outlined and named, I/O pins as ticks on their edges, fill left
 out. It differs from route-9's picture (`make image`) in 20 of its 410,400
 pixels, where the ten gates stand, since ECO 1 moves nothing.
 
-**Release 1.2 is signed off in its record run; the `--release` run has not
-been run.** Release 1.2 is ECO 1 on the routed layout of release 1.1 (route-9): a
-write to CTRL is refused while SYMBOLS lies outside 1 to 14 (review finding
-D-02), made as ten gates on the routed database, with the RTL of release 1.1
-unchanged and the change carried by patches in `eco/` (record `runs/eco-1.rst`).
-In the record run, `make signoff SIGNOFF_ARGS=--record` with HOME unset in a
-fresh clone of commit `23a73c7`, 8 checks at a time, the frozen configuration
-`ulrx` gave SIGNOFF PASS (28 checks passed, 6 not applicable) with every figure
-equal to release 1.1, the ECO's configuration `ulrx_eco1` gave SIGNOFF PASS
-(29 checks passed, 5 not applicable), and every project check passed on the ECO's layout.
-`signoff/pending` is empty.
+**Release 1.2 is signed off in its release run.** Release 1.2 is ECO 1 on the
+routed layout of release 1.1 (route-9): a write to CTRL is refused while SYMBOLS
+lies outside 1 to 14 (review finding D-02), made as ten gates on the routed
+database, with the RTL of release 1.1 unchanged and the change carried by
+patches in `eco/` (record `runs/eco-1.rst`). In the release run, `make signoff
+SIGNOFF_ARGS=--release` with HOME unset in a fresh clone of commit `29b6f77`
+with an empty build folder, 8 checks at a time, the frozen configuration `ulrx`
+gave SIGNOFF PASS (29 checks passed, 5 not applicable) with every figure equal
+to release 1.1, the ECO's configuration `ulrx_eco1` gave SIGNOFF PASS (30 checks
+passed, 4 not applicable), both with nothing left open, and every project check
+passed on the ECO's layout. The record run before it (`--record`, in a fresh
+clone of commit `23a73c7`) had given the same figures. `signoff/pending` is
+empty.
 
 ## Targets and results
 
-Figures come from the record run: the ECO's layout as `ulrx_eco1` signed it
+Figures come from the release run: the ECO's layout as `ulrx_eco1` signed it
 off and the project's checks of that layout, in the fresh clone of commit
-`23a73c7` (figures in `runs/signoff.csv`). Commits after `23a73c7` change no
-input of synthesis, layout or sign-off; they add the failing runs of the ECO's
-checks and two of them to CI, the ECO's port hold budgets, the records, the
-picture and this README. Timing is
-sign-off's, on extracted parasitics with 5% OCV, 10% on the typical-only SRAM
-views (so memory paths are estimates) and the specification's uncertainty.
+`29b6f77`; they equal the record run's and `runs/signoff.csv`'s. Commits after
+`29b6f77` change only the records, the review and integration documents and
+this README. Timing is sign-off's, on extracted parasitics with 5% OCV, 10% on
+the typical-only SRAM views (so memory paths are estimates) and the
+specification's uncertainty.
 
-| Target | Specification | Result (ECO 1 layout, record run) | Measured by |
+| Target | Specification | Result (ECO 1 layout, release run) | Measured by |
 |---|---|---|---|
 | Setup, func | 714 ps at SS | +10.8 ps SS, +103.3 TT, +141.4 FF; TNS 0 | sign-off `slack` |
 | Hold, func | 8 ps uncertainty, and +5 ps margin for the chip's flat timing | +25.8 ps SS, +16.8 TT, +9.7 FF | sign-off `slack` |
@@ -70,7 +71,7 @@ views (so memory paths are estimates) and the specification's uncertainty.
 | ECO targets | 10 cells added, none moved or removed, at most 30 nets routed again | 10 added, 0 moved, 0 removed, 30 nets routed again; frozen table passed | sign-off `frozen`, `goals` |
 | Cells | about 85,000 planned; the size bar is the lock's | 105,845 in the patched synthesis, which serves the patch search and the proof; the layout keeps route-9's netlist and adds 10 gates | sign-off `size` |
 
-What ECO 1 changed, against route-9 in the same record run:
+What ECO 1 changed, against route-9 in the same release run:
 
 | Figure | Route-9 (`ulrx`) | ECO 1 (`ulrx_eco1`) |
 |---|---|---|
@@ -87,8 +88,8 @@ What ECO 1 changed, against route-9 in the same record run:
 
 The flow's report of both layouts (`make report`, `make eco-report`) and
 route-9's clock-to-output (`make check-views`) were run in the working tree of
-commit `11b9962`, on layouts of the same content as the record run's; the ECO's
-clock-to-output comes from `make eco-check-views` in the record run.
+commit `11b9962`, on layouts of the same content as the release run's; the
+ECO's clock-to-output comes from `make eco-check-views` in the release run.
 
 The size bar of the sign-off command comes from the locked limit `cells =
 170000`, set at twice the estimate because synthesis settings alone move the
@@ -112,12 +113,6 @@ edges run) and D-08 (the wrapping map sum run) are closed by ECO 1.
 
 Open:
 
-- The `--release` run of release 1.2 on a second fresh clone has not been run:
-  the record run took 3 hours 34 minutes at 8 checks at a time, and the release
-  run, at the same count, as long again. The README's figures therefore come
-  from the record run, and the review's statuses too. The command for it, in a
-  fresh clone of the landed commit: `env -u HOME make signoff
-  SIGNOFF_ARGS=--release`.
 - The static drop on VDD is 2.62% on route-9, at one spot in the channel between
   two antenna-buffer banks on the west edge (x 20 um, y 154 um); ECO 1 places no
   gate within 25 um of it. The spot's cells and the grid there were not analysed
@@ -130,6 +125,12 @@ Open:
 - The weight engine is 54,139 cells against the plan's 35,000, so the design is
   105,465 cells against about 85,000.
 - Core skew at SS is 51.0 ps, within 60 ps.
+- Sign-off's `rtl` check, which compares the RTL with its synthesis, notes that
+  it is not a full proof: in the release run, 660 of 61,229 compare points of
+  `ulrx_eco1` (669 of `ulrx`), in the demapper's LLR registers, rest on 20,000
+  random cycles. The check passes; the full proof of the routed ECO netlist
+  against the patched RTL is `make eco-equivalence`, which passed in the same
+  run.
 
 ## Building and testing
 
@@ -175,8 +176,8 @@ Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`
 `eco-bench`, `eco-port-hold` (the minimum port delays of the ECO's layout), and
 the failing runs of the ECO's checks: `eco-bench-frozen-rtl` and
 `eco-unit-config-frozen-rtl` (the new tests on the frozen RTL),
-`eco-bench-weak` (the new bench checks against four weaker copies of the RTL
-patch in `eco/weak/`), `eco-difference-bad` (the patch search on a netlist
+`eco-bench-weak` (the new bench checks against five weaker copies of the
+patched sources, patches in `eco/weak/`), `eco-difference-bad` (the patch search on a netlist
 without the change) and `eco-layout-bad` (the ECO stage with a start cell
 moved, and with a gate on the VDD hot spot).
 
