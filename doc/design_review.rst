@@ -717,7 +717,7 @@ the same results.
      - CI runs the ECO's function checks, the bench patch on the frozen RTL,
        the ECO round through routing with its gate, and the equivalence proof.
      - CI
-     - passed: CI on a clean clone of commit 41b5d6b with HOME unset runs every ECO step, 24 steps passed in 30 minutes
+     - passed: CI on a clean clone of commit bb19ea1 with HOME unset runs every ECO step, 24 steps passed in 25 minutes
    * - E-09
      - The ECO's checks left out the SLVT share.
      - low

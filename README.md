@@ -151,7 +151,7 @@ ECO round through detailed routing with its gate, the proof of the routed ECO
 netlist against the patched RTL, and the ECO stage on a moved start cell and on
 a gate at the hot spot (which must stop it). The last line counts the steps that passed
 and failed. Run through `.ci/run` with HOME unset in a clean clone of commit
-`41b5d6b`, it passed 24 steps and failed none in 30 minutes 22 seconds.
+`bb19ea1`, it passed 24 steps and failed none in 25 minutes 25 seconds.
 
 `make signoff` builds the frozen layout and then the ECO's from a clean
 checkout to GDS, runs the whole sign-off command on `ulrx` and then on
