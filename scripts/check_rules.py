@@ -26,58 +26,6 @@ def verdict(name, ok, detail):
         failures.append(name)
 
 
-def wire_segments(wire):
-    """(layer, box, is_via) of each shape of a routed net."""
-    found = []
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    piece = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(piece):
-            shape = piece.shape
-            box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-            if shape.isVia():
-                for layer in via_layers(shape.getTechVia() or shape.getVia()):
-                    found.append((layer, box, True))
-            else:
-                found.append((shape.getTechLayer().getName(), box, False))
-    return found
-
-
-def via_layers(via):
-    """Metal layers of a via; its bounding box stands for its pads on both, which errs on the safe side."""
-    if via is None:
-        return []
-    return [via.getBottomLayer().getName(), via.getTopLayer().getName()]
-
-
-def is_trunk(net):
-    """A clock net above the last buffer level: it reaches no register, clock gate or memory."""
-    if net.getSigType() != "CLOCK":
-        return False
-    for iterm in net.getITerms():
-        master = iterm.getInst().getMaster()
-        if iterm.isOutputSignal():
-            continue
-        if master.isBlock() or master.getName().startswith(("SDF", "DFF", "ICG")):
-            return False
-    return True
-
-
-def notch_of(block):
-    die = [(p.getX(), p.getY()) for p in block.getDieAreaPolygon().getPoints()]
-    xs = sorted({x for x, _ in die})
-    ys = sorted({y for _, y in die})
-    if len(xs) != 3 or len(ys) != 3:
-        raise SystemExit("check_rules: the die is not an L")
-    return (xs[1], ys[1], xs[2], ys[2])
-
-
-def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
-
-
 def pin_boxes(net):
     boxes = []
     for iterm in net.getITerms():
@@ -99,11 +47,11 @@ def check_trunks(block, dbu):
     reach = round(PIN_ACCESS_UM * dbu)
     trunks, access, low, length = 0, 0, Counter(), Counter()
     for net in block.getNets():
-        if not is_trunk(net) or net.getWire() is None:
+        if not layout_db.is_trunk(net) or net.getWire() is None:
             continue
         trunks += 1
         pins = pin_boxes(net)
-        for layer, box, via in wire_segments(net.getWire()):
+        for layer, box, via in layout_db.wire_segments(net.getWire()):
             if layer not in LOW_LAYERS:
                 continue
             if within(box, pins, reach):
@@ -148,27 +96,27 @@ def check_padding(block):
 
 def check_reserved_and_notch(block, dbu):
     reserved = layout_db.reserved_tracks()
-    notch = notch_of(block)
+    notch = layout_db.notch_of(block)
     on_track, in_notch = Counter(), Counter()
     for net in block.getNets():
         wire = net.getWire()
         if wire is not None:
-            for layer, box, _ in wire_segments(wire):
+            for layer, box, _ in layout_db.wire_segments(wire):
                 if layout_db.on_reserved(layer, box, reserved, dbu):
                     on_track["signal " + layer] += 1
-                if overlaps(box, notch):
+                if layout_db.overlaps(box, notch):
                     in_notch["signal " + layer] += 1
         for swire in net.getSWires():
             for shape in swire.getWires():
                 rect = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
                 if shape.isVia():
-                    layers = via_layers(shape.getTechVia() or shape.getBlockVia())
+                    layers = layout_db.via_layers(shape.getTechVia() or shape.getBlockVia())
                 else:
                     layers = [shape.getTechLayer().getName()]
                 for layer in layers:
                     if layout_db.on_reserved(layer, rect, reserved, dbu):
                         on_track["supply " + layer] += 1
-                    if overlaps(rect, notch):
+                    if layout_db.overlaps(rect, notch):
                         in_notch["supply " + layer] += 1
     for bterm in block.getBTerms():
         for pin in bterm.getBPins():
@@ -176,11 +124,11 @@ def check_reserved_and_notch(block, dbu):
                 rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
                 if layout_db.on_reserved(box.getTechLayer().getName(), rect, reserved, dbu):
                     on_track["pin"] += 1
-                if overlaps(rect, notch):
+                if layout_db.overlaps(rect, notch):
                     in_notch["pin"] += 1
     for inst in block.getInsts():
         box = inst.getBBox()
-        if overlaps((box.xMin(), box.yMin(), box.xMax(), box.yMax()), notch):
+        if layout_db.overlaps((box.xMin(), box.yMin(), box.xMax(), box.yMax()), notch):
             in_notch["instance"] += 1
     verdict("reserved M6 and M7 tracks clear", not on_track,
             ", ".join(f"{count} {kind}" for kind, count in on_track.items()) or "no shape on a reserved line")

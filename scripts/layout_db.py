@@ -55,3 +55,86 @@ def is_physical(master):
 
 def is_buffer(master):
     return master.getName().startswith(BUFFERS)
+
+
+def wire_segments(wire):
+    """(layer, box, is_via) of each shape of a routed net."""
+    found = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+            if shape.isVia():
+                for layer in via_layers(shape.getTechVia() or shape.getVia()):
+                    found.append((layer, box, True))
+            else:
+                found.append((shape.getTechLayer().getName(), box, False))
+    return found
+
+
+def via_layers(via):
+    """Metal layers of a via; its bounding box stands for its pads on both, which errs on the safe side."""
+    if via is None:
+        return []
+    return [via.getBottomLayer().getName(), via.getTopLayer().getName()]
+
+
+def is_trunk(net):
+    """A clock net above the last buffer level: it reaches no register, clock gate or memory."""
+    if net.getSigType() != "CLOCK":
+        return False
+    for iterm in net.getITerms():
+        master = iterm.getInst().getMaster()
+        if iterm.isOutputSignal():
+            continue
+        if master.isBlock() or master.getName().startswith(("SDF", "DFF", "ICG")):
+            return False
+    return True
+
+
+def notch_of(block):
+    die = [(p.getX(), p.getY()) for p in block.getDieAreaPolygon().getPoints()]
+    xs = sorted({x for x, _ in die})
+    ys = sorted({y for _, y in die})
+    if len(xs) != 3 or len(ys) != 3:
+        raise SystemExit("the die is not an L")
+    return (xs[1], ys[1], xs[2], ys[2])
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def via_boxes(via, box):
+    """(layer, box) of each metal of a via whose bounding box is given; the kit's vias are centred."""
+    if via is None:
+        return []
+    x, y = (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
+    found = []
+    for piece in via.getBoxes():
+        layer = piece.getTechLayer()
+        if layer is not None and layer.getType() == "ROUTING":
+            found.append((layer.getName(), (x + piece.xMin(), y + piece.yMin(), x + piece.xMax(), y + piece.yMax())))
+    return found
+
+
+def wire_shapes(wire):
+    """(layer, box) of each metal shape of a routed net, each via as its own pads."""
+    found = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    piece = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(piece):
+            shape = piece.shape
+            box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+            if shape.isVia():
+                found.extend(via_boxes(shape.getTechVia() or shape.getVia(), box))
+            else:
+                found.append((shape.getTechLayer().getName(), box))
+    return found
