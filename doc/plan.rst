@@ -994,10 +994,108 @@ All macros                    24                 41.6 mW
 These are estimates, and the drop that rests on them is an estimate too. The
 power of the cells comes from the activity of the sustained workload run.
 
-The drops of the block and of the chip add at every cell. The requirements give
-this block 3% per rail and no split with the chip level, so the block takes the
-whole 3% budget, measured from its M9 pins, unless the chip gives it a smaller
-share.
+The drops of the block and of the chip add at every cell, and the specification
+gives 3% per rail to both together. From release 1.3 the block keeps its own
+drop, measured from its M9 pins at the typical corner (0.70 V), to 2.0% per rail
+(14.0 mV), and the chip's grid from its supply to the block's pins has the other
+1.0% (7.0 mV). The 3% of the locked limits stays the sign-off bar of every
+configuration, and the 2.0% share is a goal of ``ulrx_eco2``.
+
+Drop spot of release 1.2
+========================
+
+Release 1.2 drops 2.62% (18.3 mV) on VDD at one spot, the west end of the row
+rail at y = 154.17 um in the channel between the antenna banks and
+``u_pair0_hi``. VSS drops 1.30% at most. Only 23 instances exceed 2.0%, all on
+that rail between x = 19.8 and 21.5 um.
+
+The channel holds cells from the banks' halo at x = 19.8 um to the M5 strap at
+x = 24.34 um, and the strap is their only feed, because the grid's M5 strap to
+the west falls inside the halo. Each M5 strap draws its current from the M8
+straps through pillars where the two cross, every 16 um in y. The drop analysis
+joins a strap's pins to the pillars at one crossing only, where the stacks to
+the rails and the pillars stand on different M7 tracks. So the 14 um of strap
+above the crossing at y = 152.3 um are fed from their north end alone, 0.46 ohm
+a square over a 0.12 um strap, and the strap's south end reaches 13.4 mV in the
+analysis. The M1 and M2 rails, 4.5 um long to the strap, add the rest at the
+spot. The M8 and M9 mesh and the pillars add under 2 mV.
+
+Straps of ECO 2
+===============
+
+ECO 2 adds supply metal to the routed release 1.2 layout and changes nothing
+else, so no cell is added, removed, moved or resized, no routed net loses its
+wires, and the layers up to M4 stay as they are. The new shapes are placed by
+``eco/grid_patch.py`` from the layout alone:
+
+1. The spots are the instances above 2.0% in sign-off's drop analysis of
+   release 1.2, listed in ``eco/eco2_spots.tsv``.
+2. For each spot, the M9 strap of its net nearest to it is found, and the two
+   M8 straps of the net that cross that M9 strap below and above the spot
+   bound its gap.
+3. New M8 straps of the grid's width (1.6 um) lie in the middle of the gap, so
+   the mesh's M8 pitch halves there. The spots' channel runs from the nearest
+   macro on each side, widened by the memory grid's 2 um halo, within the
+   grid's own M8 straps.
+4. Each M5 strap of the net in the channel, outside the macros, gets a piece of
+   new strap that reaches the nearest M9 strap of its net with no clock trunk
+   wire between (0.1 um of clearance, on any layer). Pieces between the same
+   trunks merge into one. A V8 array joins each piece to the M9 straps that it
+   covers, with one of the grid's own 1.6 by 1.6 um arrays.
+5. Pillars join each piece to its M5 straps: the grid's stack of single V5, V6
+   and V7 cuts, on the first free M7 track of the M5 strap and every second free
+   M6 track inside the new strap, with pads of the least area. A pillar site
+   within 0.1 um along its track, or 0.03 um across it, of any signal shape on
+   M6 or M7 is left out, so no routed net is cut.
+
+No new shape lies on a reserved M6 or M7 line, in the notch, over a memory on
+M5 to M7, or over or beside a clock trunk wire, and M8 and M9 stay supply only.
+For release 1.2 the gap is y = 160.28 to 161.88 um, between the VDD straps at
+y = 152.28 and 168.28 um, and the channel x = 20.80 to 32.02 um. Two clock
+trunk wires cross the band on M7, at x = 21.7 and 28.0 um, so the new metal is
+two pieces:
+
+================================== ========================= =================
+Piece (x, um)                      V8 array (M9 strap)       Pillars
+================================== ========================= =================
+24.28 to 25.88                     x = 24.28 um              7, M5 strap at
+                                                             x = 24.34 um
+29.76 to 41.88, over               x = 40.28 um              9, M5 strap at
+``u_pair0_hi``                                               x = 29.76 um
+================================== ========================= =================
+
+Two pillar sites on the first piece are left to the signal nets ``net6723`` and
+``s_iq_tdata[202]`` on M6. No net is cut, so no setup or hold path changes
+except by the coupling of the new pads and straps to the wires beside and
+below them. VSS needs no change.
+
+The drop expected after the change comes from the static analysis
+``scripts/ir_map.tcl`` (the OpenROAD drop analysis with sign-off's instance
+powers and the M9 pins as sources) on a copy of the layout with the new shapes:
+
+====== ============================== ==================================
+Rail   Release 1.2                    With the straps of ECO 2
+====== ============================== ==================================
+VDD    2.61% (18.3 mV), the spot      1.45% (10.2 mV), the same rail
+VSS    1.29% (9.0 mV)                 1.29% (9.0 mV)
+====== ============================== ==================================
+
+On the release 1.2 layout the same analysis gives sign-off's figures (2.62% and
+1.30%) within 0.02 points. The next spot, at y = 132.03 um in the same channel,
+reads 1.38%.
+
+ECO 2 is a stage on the routed database of ECO 1 (``eco/eco2.tcl``), with no
+routing step, followed by a check of the new shapes against the start layout
+(``eco/check_grid.py``). Its configuration ``ulrx_eco2`` keeps ECO 1's patched
+synthesis as its netlist, and its frozen table keeps the ports, netlist, base
+layers, pin shapes and order, outline and clock tree of ECO 1's rebuilt layout,
+and every wire, via and fill shape on M1 to M4 and V1 to V4. Its goals, set
+before the layout run, are a drop of at most 2.0% on the worse rail, no cell
+added, removed, moved or resized, and no net routed again. Every other target of
+release 1.2 holds: setup slack of at least 0 and hold slack of at least +5 ps in
+both modes at every corner, port skew, core skew within 60 ps, insertion delay
+of 370 to 390 ps at SS, no router violation, sign-off DRC and LVS as ECO 1's,
+and the layout rules.
 
 =========================
 Manufacturability rules
