@@ -186,24 +186,27 @@ equivalence-bad: $(RESULTS)/6_final.odb
 	  || status=$$?; echo "equivalence-bad: exit $$status"; test $$status -eq 1
 
 include eco/eco.mk
+include eco/eco2.mk
 
-# the whole sign-off from a clean build of the frozen level and of ECO 1, then the project's own
-# checks on the ECO's layout; all run before the verdict
-# The two configurations run one after the other, 8 checks at a time. Side by side at 4 checks each,
+# the whole sign-off from a clean build of the frozen level, ECO 1 and ECO 2, then the project's own
+# checks on ECO 2's layout; all run before the verdict
+# The three configurations run one after the other, 8 checks at a time. Side by side at 4 checks each,
 # with the own checks beside them, the machine ran out of memory and the second run was stopped
 # (record "ECO 1"); one run alone at 8 checks fitted in release 1.1's release run, in about half the
 # time of 4. The checks of the frozen layout are those of release 1.1, whose layout this build
-# repeats exactly.
+# repeats exactly, and ECO 2 keeps ECO 1's netlist and every cell, so the own checks run on ECO 2's
+# layout alone.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
-ECO_CHECKS := eco-check-floorplan eco-check-rules eco-check-clock eco-xcheck eco-scan-shift eco-equivalence \
-              eco-views eco-check-views
-signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
-	sha256sum $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def
+ECO2_CHECKS := eco2-check-floorplan eco2-check-rules eco2-check-clock eco-xcheck eco2-scan-shift eco2-equivalence \
+               eco2-views eco2-check-views
+signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO2_RESULTS)/6_final.gds
+	sha256sum $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO2_RESULTS)/6_final.def
 	status=0; \
 	signoff run signoff/ulrx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/ulrx_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k $(ECO_CHECKS) THREADS=4 || status=1; \
+	signoff run signoff/ulrx_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k $(ECO2_CHECKS) THREADS=4 || status=1; \
 	exit $$status
 
 clean:

@@ -978,8 +978,8 @@ stacks avoid the reserved tracks of M6 and M7, and no supply shape lies in the
 notch. The pitch and width of the mesh are set by the grid script to meet the
 drop.
 
-The static IR drop must stay within 3% of the supply on each rail (18.9 mV at
-the slow corner's 0.63 V), measured by signoff. The macros are modelled at their
+The static IR drop must stay within 3% of the supply on each rail, measured by
+signoff at the typical corner's 0.70 V (21.0 mV), with the workload's power. The macros are modelled at their
 estimated power:
 
 ============================= ===== ============ ============
@@ -1001,77 +1001,103 @@ drop, measured from its M9 pins at the typical corner (0.70 V), to 2.0% per rail
 1.0% (7.0 mV). The 3% of the locked limits stays the sign-off bar of every
 configuration, and the 2.0% share is a goal of ``ulrx_eco2``.
 
-Drop spot of release 1.2
-========================
+VDD hot spot of release 1.2
+===========================
 
 Release 1.2 drops 2.62% (18.3 mV) on VDD at one spot, the west end of the row
 rail at y = 154.17 um in the channel between the antenna banks and
-``u_pair0_hi``. VSS drops 1.30% at most. Only 23 instances exceed 2.0%, all on
-that rail between x = 19.8 and 21.5 um.
+``u_pair0_hi``. VSS drops 1.30% at most. Releases 1.1 and 1.2 therefore meet
+the 3% limit but not the block's 2.0% share on VDD. Only 23 instances exceed
+2.0%, all on that rail between x = 19.8 and 21.5 um.
 
-The channel holds cells from the banks' halo at x = 19.8 um to the M5 strap at
-x = 24.34 um, and the strap is their only feed, because the grid's M5 strap to
-the west falls inside the halo. Each M5 strap draws its current from the M8
-straps through pillars where the two cross, every 16 um in y. The drop analysis
-joins a strap's pins to the pillars at one crossing only, where the stacks to
-the rails and the pillars stand on different M7 tracks. So the 14 um of strap
-above the crossing at y = 152.3 um are fed from their north end alone, 0.46 ohm
-a square over a 0.12 um strap, and the strap's south end reaches 13.4 mV in the
-analysis. The M1 and M2 rails, 4.5 um long to the strap, add the rest at the
-spot. The M8 and M9 mesh and the pillars add under 2 mV.
+The grid's M8 straps run east and west at a 16 um pitch, VDD at y = 8.28 +
+16k um and VSS at y = 4.28 + 16k um (1.6 um wide), and its M9 straps north and
+south at 16 um, VDD at x = 8.28 + 16k um and VSS at x = 4.28 + 16k um. The bank
+column's own grid has 1.0 um M8 straps with 1.0 um between the rails. M5 straps
+of each rail stand every 5.4 um. The channel holds cells from the banks' halo at
+x = 19.80 um to the VDD M5 strap from x = 24.336 to 24.456 um, and that strap is
+their only feed, because the grid's M5 strap to the west falls inside the halo.
+Each M5 strap draws its current from the M8 straps through via stacks
+(pillars) where the two cross. In the drop analysis a strap's nodes at the rail
+vias (on its centre line, x = 24.396 um) and at the pillars (on the M7 track at
+x = 24.400 um) form two lines 4 nm apart, which the analysis joins only inside
+each crossing and at the north end of each 16 um stretch. The rail-via line is
+left open just north of each crossing, so the 14 um of strap above the crossing
+at y = 152.28 um are fed from their north end alone, at 0.46 ohm a square over
+0.12 um, and the strap's south end reaches 13.4 mV in the analysis, though in
+metal the strap is one shape. The M1 and M2 rails, 4.5 um long to the strap,
+add the rest at the spot. The M8 and M9 mesh and the pillars add under 2 mV.
+The VDD M5 strap at x = 29.76 um, which feeds the channel's east half, has the
+same stretch at 11.8 to 12.8 mV.
 
 Straps of ECO 2
 ===============
 
 ECO 2 adds supply metal to the routed release 1.2 layout and changes nothing
-else, so no cell is added, removed, moved or resized, no routed net loses its
-wires, and the layers up to M4 stay as they are. The new shapes are placed by
-``eco/grid_patch.py`` from the layout alone:
+else, so no cell is added, removed, moved or resized, no signal net loses its
+wires, and the layers up to M4 stay as they are. The layout has no metal fill
+(fill is filler and decap cells, which stay). The spots come from sign-off's
+drop analysis of release 1.2 (``eco/eco2_spots.tsv``, every instance above
+2.0%), and ``eco/grid_patch.py`` places the new shapes from the spots and the
+layout's macros, grid and wires:
 
-1. The spots are the instances above 2.0% in sign-off's drop analysis of
-   release 1.2, listed in ``eco/eco2_spots.tsv``.
-2. For each spot, the M9 strap of its net nearest to it is found, and the two
-   M8 straps of the net that cross that M9 strap below and above the spot
-   bound its gap.
-3. New M8 straps of the grid's width (1.6 um) lie in the middle of the gap, so
-   the mesh's M8 pitch halves there. The spots' channel runs from the nearest
-   macro on each side, widened by the memory grid's 2 um halo, within the
-   grid's own M8 straps.
-4. Each M5 strap of the net in the channel, outside the macros, gets a piece of
-   new strap that reaches the nearest M9 strap of its net with no clock trunk
-   wire between (0.1 um of clearance, on any layer). Pieces between the same
-   trunks merge into one. A V8 array joins each piece to the M9 straps that it
-   covers, with one of the grid's own 1.6 by 1.6 um arrays.
-5. Pillars join each piece to its M5 straps: the grid's stack of single V5, V6
-   and V7 cuts, on the first free M7 track of the M5 strap and every second free
-   M6 track inside the new strap, with pads of the least area. A pillar site
-   within 0.1 um along its track, or 0.03 um across it, of any signal shape on
-   M6 or M7 is left out, so no routed net is cut.
+1. For each spot, the M9 strap of its net nearest to it is found, and the two
+   M8 straps of the net that cross that M9 strap south and north of the spot
+   (by centre) bound its gap. The script stops where a spot has no such strap
+   on one side.
+2. A new M8 strap of the grid's width (1.6 um) lies in the middle of the gap, at
+   half the mesh's pitch. It must keep at least the least spacing that the grid
+   keeps between the two rails' M8 straps (1.0 um, in the bank grid), or the
+   script stops.
+3. The spots' channel is the span between the nearest macro boxes on each side,
+   each grown by the memory grid's 2 um halo (the die edge where there is no
+   macro), within the grid's own M8 straps.
+4. Each M5 strap of the net in the channel, outside the macros, gets a segment
+   of new strap that reaches the nearest M9 strap of its net with no clock
+   trunk wire between (0.1 um of clearance, on any layer). Segments between the
+   same trunks merge into one. An M5 strap that has no such M9 strap gets no
+   segment, and the script stops if no strap gets one. A V8 array joins each
+   segment to the M9 straps of its own net that it covers, with the grid's own
+   1.6 by 1.6 um array, and it passes under the other rail's M9 straps with no
+   via.
+5. Pillars join each segment to its M5 straps: the grid's stack of single V5,
+   V6 and V7 cuts, on the first unreserved M7 track that lies 12 nm or more
+   inside the M5 strap, which is the track of the grid's own pillars, and on
+   every second unreserved M6 track from the first one 80 nm or more inside the
+   new strap, with pads of the least area. A pillar site within 0.1 um along its
+   track, or 0.03 um across it, of any signal shape on M6 or M7 is left out, so
+   no signal net is cut.
 
 No new shape lies on a reserved M6 or M7 line, in the notch, over a memory on
 M5 to M7, or over or beside a clock trunk wire, and M8 and M9 stay supply only.
-For release 1.2 the gap is y = 160.28 to 161.88 um, between the VDD straps at
-y = 152.28 and 168.28 um, and the channel x = 20.80 to 32.02 um. Two clock
-trunk wires cross the band on M7, at x = 21.7 and 28.0 um, so the new metal is
-two pieces:
+For release 1.2 the gap lies between the VDD straps at y = 152.28 to 153.88 um
+and 168.28 to 169.88 um, the new strap at y = 160.28 to 161.88 um keeps 2.4 um
+from the VSS strap at 164.28 um, and the channel is x = 19.80 to 32.02 um,
+clipped to 20.80 um where the grid's M8 straps start. Two clock trunk wires
+cross the band on M7, at x = 21.7 and 28.0 um, so the new strap is two
+segments:
 
 ================================== ========================= =================
-Piece (x, um)                      V8 array (M9 strap)       Pillars
+Segment (x, um)                    V8 array (VDD M9 strap)   Pillars
 ================================== ========================= =================
-24.28 to 25.88                     x = 24.28 um              7, M5 strap at
-                                                             x = 24.34 um
-29.76 to 41.88, over               x = 40.28 um              9, M5 strap at
-``u_pair0_hi``                                               x = 29.76 um
+24.276 to 25.876                   x = 24.276 um             7 of 9 sites, M5
+                                                             strap at 24.336 um
+29.760 to 41.876, over             x = 40.276 um             9 of 9 sites, M5
+``u_pair0_hi``                                               strap at 29.760 um
 ================================== ========================= =================
 
-Two pillar sites on the first piece are left to the signal nets ``net6723`` and
-``s_iq_tdata[202]`` on M6. No net is cut, so no setup or hold path changes
-except by the coupling of the new pads and straps to the wires beside and
-below them. VSS needs no change.
+The second segment feeds the channel's east half, which would otherwise stay
+at about 12 mV and be the worst of the block. Two pillar sites on the first
+segment are left to the signal nets ``net6723`` and ``s_iq_tdata[202]`` on M6.
+No signal net is cut, so no setup or hold path changes except by the coupling
+of the new pads and straps to the wires beside and below them, which the
+stage's extraction and sign-off's timing take in. VSS needs no change.
 
 The drop expected after the change comes from the static analysis
-``scripts/ir_map.tcl`` (the OpenROAD drop analysis with sign-off's instance
-powers and the M9 pins as sources) on a copy of the layout with the new shapes:
+``scripts/ir_map.tcl`` (OpenROAD's drop analysis, with sign-off's instance
+powers and the M9 pins as sources) on a copy of the layout with the new shapes.
+The new pillars stand on the M7 tracks of the grid's own, so the analysis joins
+them as it joins those:
 
 ====== ============================== ==================================
 Rail   Release 1.2                    With the straps of ECO 2
@@ -1086,16 +1112,22 @@ reads 1.38%.
 
 ECO 2 is a stage on the routed database of ECO 1 (``eco/eco2.tcl``), with no
 routing step, followed by a check of the new shapes against the start layout
-(``eco/check_grid.py``). Its configuration ``ulrx_eco2`` keeps ECO 1's patched
+(``eco/check_grid.py``). The stage extracts the parasitics again, and the GDS
+merge, the hand-off views and their check follow as for ECO 1, since the new
+metal couples to the wires beside it. Its configuration ``ulrx_eco2`` keeps ECO 1's patched
 synthesis as its netlist, and its frozen table keeps the ports, netlist, base
 layers, pin shapes and order, outline and clock tree of ECO 1's rebuilt layout,
-and every wire, via and fill shape on M1 to M4 and V1 to V4. Its goals, set
+and every shape on M1 to M4, V1 to V4, V9 and the pad layer. M5 and M9 hold the
+pads of the new V5 and V8 cuts, so they are not in the table. Its goals, set
 before the layout run, are a drop of at most 2.0% on the worse rail, no cell
-added, removed, moved or resized, and no net routed again. Every other target of
+added, removed, moved or resized, and one net routed again, VDD, whose wiring
+gains the new shapes, with no signal net among them. Every other target of
 release 1.2 holds: setup slack of at least 0 and hold slack of at least +5 ps in
 both modes at every corner, port skew, core skew within 60 ps, insertion delay
 of 370 to 390 ps at SS, no router violation, sign-off DRC and LVS as ECO 1's,
-and the layout rules.
+and the layout rules. ``make signoff`` builds and signs off ``ulrx``,
+``ulrx_eco1`` and ``ulrx_eco2``, and runs the project's own checks on ECO 2's
+layout.
 
 =========================
 Manufacturability rules
@@ -1225,8 +1257,9 @@ that breaks it.
      - L outline, pin sides, macro orientation, keep-outs, routing layers
      - Floorplan check script in CI
    * - Static IR drop
-     - 3% per rail, macros at 2.2, 1.4 and 1.0 mW (an estimate)
-     - Signoff
+     - 3% per rail for block and chip together, macros at 2.2, 1.4 and 1.0 mW
+       (an estimate); from release 1.3 the block's share is 2.0% per rail
+     - Signoff (3%, and the goal of ``ulrx_eco2`` at 2.0%)
    * - Manufacturability rules
      - No clock trunk wire below M6, no unpadded cell with six or more signal
        pins, no shape on a reserved track or in the notch

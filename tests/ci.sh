@@ -95,8 +95,15 @@ step flow make final THREADS=8
 
 # ECO 1 on the routed layout, beside the checks of the frozen one: synthesis of the patched copy, the
 # gate patch, routing and its gate, the proof of the routed ECO netlist against the patched RTL, and
-# the stage's own checks on a moved start cell and a gate on the hot spot, which must stop it
-background eco_round make eco-final eco-report eco-gate eco-equivalence eco-layout-bad THREADS=4
+# the stage's own checks on a moved start cell and a gate on the hot spot, which must stop it; then
+# ECO 2 on ECO 1's layout beside them: the grid patch, the stage with the check of its new shapes, the
+# stage's failing runs on a pillar on a reserved line and on a signal wire, and sign-off's frozen check
+# of its layout
+eco_rounds() {
+    make -j 3 eco-final eco-report eco-gate eco-equivalence eco-layout-bad eco2-layout eco2-layout-bad THREADS=4 &&
+    signoff_step signoff/ulrx_eco2.toml --only frozen -j 4 --out build/signoff/eco2_frozen
+}
+background eco_round eco_rounds
 # the clock check reads three corners in a single thread, so it runs beside the rest
 background clock_check make check-clock
 step flow_views make views THREADS=8
