@@ -765,3 +765,132 @@ and bundle-map boundaries (0, 1, 14, 15; COUNT 0; sums of 69, 70 and the wrap of
 an APPLY and without a core reset, a refused APPLY meeting a pending APPLY or a
 reload, the ECO rules of the requirements, the rectification with its proof,
 the net budget, and the absence of any new flop.
+
+ECO 2 (release 1.3) gave the block a share of 2.0% per rail of the static drop
+and added the straps of ECO 2 to the specification's power grid. That change was
+reviewed by the same method against the requirements alone. Its ten findings are
+F-01 to F-10. Their status is from the runs named, in the working tree of the
+commit named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 25 21 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F-01
+     - The plan gave no VSS strap positions and no spacing to the other rail,
+       so a new VDD strap in the middle of a gap, or a V8 array of a segment
+       that passes a VSS M9 strap, could short to VSS.
+     - high
+     - The plan gives both rails' M8 and M9 positions. A new strap keeps at
+       least the least spacing between the rails' M8 straps in the grid
+       (1.0 um, in the bank grid) or the script stops, and V8 arrays go only
+       onto M9 straps of the segment's own net.
+     - ``eco/check_grid.py`` (rail spacing on M8), sign-off ``routing``,
+       ``drc``, ``lvs``
+     - passed in the stage: the new strap keeps 2.4 um from the VSS strap, and
+       the segment over ``u_pair0_hi`` passes under the VSS M9 strap at
+       x = 36.28 um with no via (commit da1a4e5)
+   * - F-02
+     - The plan stated the 3% as 18.9 mV at 0.63 V while the figures are at
+       0.70 V, and the targets table had no 2.0% share.
+     - medium
+     - The limit reads 21.0 mV at the typical corner's 0.70 V, the share is
+       2.0% (14.0 mV) of the same supply, the targets table names it, and the
+       plan says that releases 1.1 and 1.2 do not meet it.
+     - Sign-off ``ir`` at 0.70 V and the goal ``ir_drop_pct`` of
+       ``ulrx_eco2``
+     - specified
+   * - F-03
+     - The pillar rule did not say where a strap lies, which M7 track inside it
+       a pillar takes beside the reserved ones, or where the M6 rows start, so
+       a pillar could land on a reserved track or off the strap.
+     - medium
+     - The plan gives the M5 straps' edges, takes the first unreserved M7
+       track 12 nm or more inside the strap (the track of the grid's own
+       pillars) and every second unreserved M6 track from the first one
+       80 nm inside the new strap, which gives nine sites on each M5 strap.
+     - The stage's pillar checks; ``make eco2-layout-bad`` (a pillar moved onto
+       a reserved M6 line must stop the stage)
+     - passed: 7 and 9 pillars on the M7 tracks at x = 24.400 and 29.840 um,
+       and the stage stops on the moved pillar (commit da1a4e5)
+   * - F-04
+     - The expected drop rested on the project's analysis, compared with
+       sign-off only on the unchanged layout, and new pillars on another M7
+       track than the grid's might again not be joined.
+     - medium
+     - The new pillars take the grid's own pillar tracks, and sign-off's ir
+       check of the patched layout judges the goal.
+     - Sign-off ``ir`` and ``goals`` of ``ulrx_eco2``
+     - open until the sign-off run of ``ulrx_eco2``
+   * - F-05
+     - The frozen table kept only M1 to M4, so a changed M5 strap, a cut signal
+       wire on M6 or a changed M9 shape would have passed it, and fill at the
+       new shapes was not handled.
+     - medium
+     - The table also keeps V9 and the pad layer. M5 and M9 hold the pads of
+       the new V5 and V8 cuts, so they cannot be kept, and a changed signal
+       wire on any layer shows in sign-off's figure ``nets_rerouted``, whose
+       goal is 1 (VDD alone). The layout has no metal fill.
+     - Sign-off ``frozen`` and ``goals``
+     - passed in a frozen-only run on ECO 2's layout: every kept item and
+       layer unchanged, the V5 and V8 pads the only changes on M5 and M9,
+       cells 0 and nets routed again 1 (commit da1a4e5)
+   * - F-06
+     - The plan named no extraction, GDS, views or integration note for ECO 2,
+       ``make signoff`` built two layouts, and "placed from the layout alone"
+       ignored the spots taken from a sign-off run.
+     - medium
+     - The plan names the stage's extraction, the GDS merge, the views and
+       their check, and ``make signoff`` with all three configurations; the
+       integration notes give the new budget; the sentence names the spots'
+       source.
+     - ``make signoff`` (own checks on ECO 2's layout)
+     - open until the record run of release 1.3
+   * - F-07
+     - The plan put the channel's west end at 20.80 um though the banks' halo
+       ends at 19.80 um, said "widened", and called the new strap's span the
+       gap.
+     - low
+     - The channel is 19.80 to 32.02 um, clipped to 20.80 um where the grid's
+       M8 straps start; the macro boxes are grown by the halo; the gap is
+       named by the straps that bound it.
+     - None needed
+     - specified
+   * - F-08
+     - A spot beside the die edge or the notch, under an M8 strap, with no
+       macro on a side, or with no reachable M9 strap had no defined outcome.
+     - low
+     - The script stops where a spot has no strap of its net on one side,
+       takes the die edge where no macro bounds the channel, ranks a spot by
+       its centre, and gives an M5 strap with no reachable M9 strap no segment,
+       stopping if no strap gets one.
+     - ``eco/grid_patch.py``
+     - specified; the release 1.2 layout meets none of these cases, so they
+       were not run
+   * - F-09
+     - The second segment, over ``u_pair0_hi``, feeds no spot.
+     - low
+     - Not changed: it feeds the channel's east half, at 11.8 to 12.8 mV in
+       release 1.2, which would be the block's worst after the first segment.
+     - The drop analysis of the trial copy
+     - not changed, with the reason in the plan
+   * - F-10
+     - The plan said "drop spot", "pillar" and "piece" where the power grid
+       text says via stacks.
+     - low
+     - "Hot spot" and "segment" are used, and "pillar" is defined once as the
+       grid's via stack from M5 to M8.
+     - None needed
+     - specified
+
+The review worked through these parts and found no fault in them: the drop
+arithmetic at 0.70 V, the choice of the nearest M9 strap and the centring of the
+new strap, the clearance of both segments from the clock trunks at x = 21.7 and
+28.0 um, the notch, the segment over the memory on M8 alone, and the metal-only
+goals.
