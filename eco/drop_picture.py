@@ -2,7 +2,7 @@
 
 usage: openroad -python -exit eco/drop_picture.py OUT.png RAIL SUPPLY_V X_UM Y_UM SIZE_UM TITLE=VOLTAGE.csv ...
 Each pixel is the worst drop among the rail's pins in a 0.27 um square, on one colour scale from 0 to the
-worst drop of all panels; grey is no pin. The cross marks the spot.
+worst drop of all panels; grey is no pin. The cross marks the first panel's worst square in every panel.
 """
 import csv
 import sys
@@ -49,9 +49,10 @@ def main():
     window = (x - size / 2, y - size / 2, x + size / 2, y + size / 2)
     panels = [(title, read(path, rail, supply, window)) for title, path in (arg.split("=", 1) for arg in sys.argv[7:])]
     worst = max(max(cells.values()) for _, cells in panels)
+    spot = max(panels[0][1], key=panels[0][1].get)
     side = int(size / BIN_UM) * SCALE
     margin, bar = 30, 16
-    image = Image.new("RGB", (len(panels) * (side + margin) + margin + 70, side + 2 * margin + 10), "white")
+    image = Image.new("RGB", (len(panels) * (side + margin) + margin + 70, side + 2 * margin + 24), "white")
     draw = ImageDraw.Draw(image)
     font = ImageFont.load_default()
     for index, (title, cells) in enumerate(panels):
@@ -61,7 +62,7 @@ def main():
             top = margin + side - (row + 1) * SCALE
             draw.rectangle([left + column * SCALE, top, left + (column + 1) * SCALE - 1, top + SCALE - 1],
                            fill=colour(drop / worst))
-        centre = (left + side // 2, margin + side // 2)
+        centre = (left + spot[0] * SCALE + SCALE // 2, margin + side - spot[1] * SCALE - SCALE // 2)
         draw.line([centre[0] - 6, centre[1], centre[0] + 6, centre[1]], fill="black")
         draw.line([centre[0], centre[1] - 6, centre[0], centre[1] + 6], fill="black")
         peak = max(cells.values())
@@ -73,7 +74,8 @@ def main():
         draw.line([left, margin + side - 1 - step, left + bar, margin + side - 1 - step], fill=colour(step / (side - 1)))
     draw.text((left + bar + 4, margin - 4), f"{worst * 1e3:.1f} mV", fill="black", font=font)
     draw.text((left + bar + 4, margin + side - 8), "0 mV", fill="black", font=font)
-    draw.text((left, margin + side + 6), f"{rail}, y {window[1]:.1f} to {window[3]:.1f} um", fill="black", font=font)
+    draw.text((margin, margin + side + 18), f"{rail}, x {window[0]:.1f} to {window[2]:.1f} um, y {window[1]:.1f} to "
+              f"{window[3]:.1f} um", fill="black", font=font)
     image.save(out)
     print(f"drop_picture: {out}, {len(panels)} panels, worst {worst * 1e3:.2f} mV")
 
