@@ -1010,9 +1010,9 @@ rail at y = 154.17 um in the channel between the antenna banks and
 the 3% limit but not the block's 2.0% share on VDD. Only 23 instances exceed
 2.0%, all on that rail between x = 19.8 and 21.5 um.
 
-The grid's M8 straps run east and west at a 16 um pitch, VDD at y = 8.28 +
-16k um and VSS at y = 4.28 + 16k um (1.6 um wide), and its M9 straps north and
-south at 16 um, VDD at x = 8.28 + 16k um and VSS at x = 4.28 + 16k um. The bank
+The grid's M8 straps run east and west at a 16 um pitch, 1.6 um wide, VDD from
+y = 8.28 + 16k um and VSS from y = 4.28 + 16k um, and its M9 straps north and
+south at 16 um, VDD from x = 8.28 + 16k um and VSS from x = 4.28 + 16k um. The bank
 column's own grid has 1.0 um M8 straps with 1.0 um between the rails. M5 straps
 of each rail stand every 5.4 um. The channel holds cells from the banks' halo at
 x = 19.80 um to the VDD M5 strap from x = 24.336 to 24.456 um, and that strap is

@@ -2,9 +2,10 @@
 
 usage: openroad -python -exit eco/check_grid.py START.def FINAL.def
 Fails where the final layout lacks a supply shape of the start, where a new supply shape lies on a reserved
-M6 or M7 line, in the notch, on a memory or beyond the M5 to M9 stack, where a signal shape on M5 to M7
-lies within a new shape's clearance (its own box grown by 0.1 um along its track and 0.03 um across it),
-where any signal shape lies on M8 or M9, and where a clock trunk's wire lies under a new shape on any layer.
+M6 or M7 line, in the notch, on a memory or beyond the M5 to M9 stack, where a new M8 shape comes nearer to
+the other rail's M8 than the start's straps do, where a signal shape on M5 to M7 lies within a new shape's
+clearance (its own box grown by 0.1 um along its track and 0.03 um across it), where any signal shape lies
+on M8 or M9, and where a clock trunk's wire lies under a new shape on any layer.
 """
 import os
 import sys
@@ -74,6 +75,14 @@ def main():
     verdict("M5 to M9 only", not low, f"{len(low)} new shapes below M5")
     on_memory = [s for s in new if s[1] in ("M5", "M6", "M7") and any(layout_db.overlaps(s[2], m) for m in memories)]
     verdict("memories clear", not on_memory, f"{len(on_memory)} new shapes on M5 to M7 over a memory")
+
+    # the grid's own least spacing between the two rails' M8 straps holds for the new ones
+    straps = [s for s in before if s[1] == "M8" and s[2][2] - s[2][0] > 2 * dbu]
+    spacing = min(max(a[2][1] - b[2][3], b[2][1] - a[2][3]) for a in straps for b in straps
+                  if a[0] != b[0] and a[2][0] < b[2][2] and b[2][0] < a[2][2] and max(a[2][1] - b[2][3], b[2][1] - a[2][3]) > 0)
+    close = [s for s in new if s[1] == "M8" for o in straps if o[0] != s[0]
+             and layout_db.overlaps(o[2], (s[2][0] - spacing + 1, s[2][1] - spacing + 1, s[2][2] + spacing - 1, s[2][3] + spacing - 1))]
+    verdict("rail spacing on M8", not close, f"{len(close)} new M8 shapes nearer than {spacing / dbu:.3f} um to the other rail")
 
     # signal shapes against the new ones
     guarded = [(layer, clearance(layer, box, dbu)) for _, layer, box in new if layer in ("M6", "M7")]

@@ -182,11 +182,16 @@ def main():
         if not pieces:
             raise SystemExit(f"grid_patch: no strap can feed the gap of {rail} at y {band[0] / dbu:.3f}")
 
+        # the new strap keeps the grid's own spacing between the two rails' M8 straps
+        others = supply_shapes(block.findNet("VSS" if rail == "VDD" else "VDD"))["M8"]
+        spacing = min(max(o[1] - s[3], s[1] - o[3]) for o in others for s in shapes["M8"]
+                      if o[0] < s[2] and s[0] < o[2] and max(o[1] - s[3], s[1] - o[3]) > 0)
         for free, (x1, x2, fed) in sorted(pieces.items()):
             extent = (x1, band[0], x2, band[1])
-            for other in supply_shapes(block.findNet("VSS" if rail == "VDD" else "VDD"))["M8"]:
-                if layout_db.overlaps(other, (extent[0], extent[1] - um(1.0), extent[2], extent[3] + um(1.0))):
-                    raise SystemExit(f"grid_patch: the new {rail} strap {extent} comes within 1 um of the other rail's M8")
+            for other in others:
+                if layout_db.overlaps(other, (extent[0], extent[1] - spacing, extent[2], extent[3] + spacing)):
+                    raise SystemExit(f"grid_patch: the new {rail} strap {extent} comes within the grid's rail spacing "
+                                     f"({spacing / dbu:.3f} um) of the other rail's M8")
             if layout_db.overlaps(extent, notch):
                 raise SystemExit(f"grid_patch: the new {rail} strap {extent} lies in the notch")
             new_straps.append((rail, extent))
