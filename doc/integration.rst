@@ -17,6 +17,17 @@ The figures in this document come from layout runs, and each table names its
 run. They change with every new layout of the block, while the rules and
 targets stay.
 
+Release 1.3
+-----------
+
+Release 1.3 is ECO 2 on the layout of release 1.2. It adds supply metal on M5
+to M9 at the VDD hot spot of release 1.2, so that the block's static drop stays
+within its share of 2.0% per rail (section `Static drop`_). No cell, port, pin,
+signal wire, clock or scan chain changes, and software sees no difference. The
+hand-off views of release 1.3 are those of ECO 2's layout (``make eco2-views``
+writes them into ``build/eco2/views``, and ``make eco2-check-views`` holds them
+against the layout).
+
 Release 1.2
 -----------
 
@@ -172,6 +183,9 @@ M8, antenna banks    horizontal 1.0       4.0          Straps across each bank t
                                                        the M9 strap above
 M9                   vertical   1.6       16.0         Mesh and pins, 2.4 apart from
                                                        the other net's
+M8, ECO 2            horizontal 1.6       (local)      VDD strap at y = 160.28 um,
+                                                       x 24.28 to 25.88 and 29.76
+                                                       to 41.88 um
 ==================== ========== ========= ============ =============================
 
 M6 and M7 carry no straps. A strap that fits between two reserved lines is too
@@ -182,29 +196,33 @@ lies on a reserved line or in the notch.
 Static drop
 -----------
 
-The specification allows a static drop of 3% of the supply on each rail, with
-no split between the block and the chip. Sign-off measures the block's own drop
-from ideal sources at its 14 M9 pin shapes of each net, at the typical corner
-(0.70 V) with the power of the workload. The chip's grid, from its supply to
-the block's M9 pins, has the rest of the 3%. Figures from the whole sign-off
-run of release 1.1 (layout route-9):
+The specification allows a static drop of 3% of the supply on each rail for the
+block and the chip together, since their drops add at every cell. From release
+1.3 the block keeps its own drop to 2.0% per rail (14.0 mV at 0.70 V), and the
+chip's grid, from its supply to the block's M9 pins, has the other 1.0%
+(7.0 mV). Sign-off measures the block's drop from ideal sources at its 14 M9
+pin shapes of each net, at the typical corner (0.70 V) with the power of the
+workload. Figures from the whole sign-off run of ``ulrx_eco2`` on the ECO 2
+layout (working tree of commit 2f1e68d), and from release 1.2:
 
-====== ============ ================================ ============================
-Rail   Block drop   Worst point (um)                 Left to the chip's grid
-====== ============ ================================ ============================
-VDD    2.62%        clock leaf buffer at             0.38% (2.7 mV)
-       (18.3 mV)    (20.358, 154.170)
-VSS    1.30%        LLR FIFO register at             1.70% (11.9 mV)
-       (9.1 mV)     (227.637, 135.000)
-====== ============ ================================ ============================
+====== ===================== ============================= =====================
+Rail   Block drop, ECO 2     Worst point (um)              Release 1.2
+====== ===================== ============================= =====================
+VDD    1.46% (10.2 mV)       clock leaf buffer at          2.62% (18.3 mV)
+                             (20.358, 154.170)
+VSS    1.30% (9.1 mV)        LLR FIFO register at          1.30% (9.1 mV)
+                             (227.637, 135.000)
+====== ===================== ============================= =====================
 
-The VDD point is one spot in the channel between two antenna banks on the west
-edge: 21 supply pins lie below 685 mV, all within a few micrometres of it.
-Release 1.0 dropped 1.71% on VDD, in the southwest corner. The chip's grid must
-keep its own drop to the block's VDD pins within 0.38% (2.7 mV), or the spot
-must be mended first (runs record "Release 1.1: sign-off from a clean
-checkout"). The drop rests on the estimated macro power of section `Power`_ and
-is an estimate too.
+Release 1.2 met the 3% but not the block's 2.0% on VDD: the rail of the spot,
+in the channel between the antenna banks and the weight store on the west edge,
+was fed by one M5 strap from its east end. ECO 2 adds a VDD M8 strap at half the
+mesh's pitch in that gap, in two segments between clock trunks, with V8 arrays
+to the M9 straps at x = 24.28 and 40.28 um and 16 via stacks down to the M5
+straps at x = 24.34 and 29.76 um. Nothing else moves for the chip: the M9 pins,
+the reserved tracks and the notch are as before, and no new shape lies above
+M9. The drop rests on the estimated macro power of section `Power`_ and is an
+estimate too.
 
 Power
 -----
@@ -584,7 +602,8 @@ Views
 ``make views`` writes the views of the routed block into ``build/flow/views``,
 and ``make check-views`` holds them against the layout. For release 1.2,
 ``make eco-views`` and ``make eco-check-views`` do the same for the ECO's
-layout into ``build/eco1/views``. Each
+layout into ``build/eco1/views``, and for release 1.3 ``make eco2-views`` and
+``make eco2-check-views`` for ECO 2's layout into ``build/eco2/views``. Each
 Liberty view is written in a session with its own corner alone loaded. With
 several corners loaded, the fast view would take the slow corner's
 clock-to-output and hide hold failures at the chip.

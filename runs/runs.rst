@@ -31,6 +31,7 @@ route-8     eco, GDS  105,196   -9.2     -0.021   9.9      none      0     43,59
 route-9a    route     106,904   (no)     (no)     (no)     (no)      0     (not read)   route-9
 route-9     eco, GDS  105,489   -16.2    -0.033   10.0     none      0     43,613       route-9
 eco1-1      ECO, GDS  105,869   (no)     (no)     (no)     (no)      0     43,614       eco-1
+eco2-1      ECO, GDS  105,869   (no)     (no)     (no)     (no)      0     43,614       eco-2
 =========== ========= ========= ======== ======== ======== ========= ===== ============ ============================
 
 Area is the design area that the layout program reports (cells, taps and
@@ -114,3 +115,9 @@ only the patch search and the equivalence proof; the layout keeps route-9's
 cells and adds ten gates. There is no global route, so the timing columns are
 empty; on the extracted layout the flow's report gives setup +3.6 ps and hold
 +10.1 ps, the same worst paths as route-9, and the gate passes every item.
+
+Eco2-1 is ECO 2 on ECO 1's final database (``make eco2-final``, about five
+minutes at 8 threads with the patch search and the check of the new shapes). It
+adds supply metal only, so its synthesis and area columns are ECO 1's, no net is
+routed, and the DRC column is sign-off's routing check. On the extracted layout
+the stage's own timing report gives setup +3.63 ps and hold +10.10 ps, as ECO 1's.
