@@ -827,7 +827,8 @@ commit named.
      - The new pillars take the grid's own pillar tracks, and sign-off's ir
        check of the patched layout judges the goal.
      - Sign-off ``ir`` and ``goals`` of ``ulrx_eco2``
-     - open until the sign-off run of ``ulrx_eco2``
+     - passed: 1.46% on VDD and 1.30% on VSS in the whole sign-off run of
+       ``ulrx_eco2`` (working tree of commit 2f1e68d), against 1.45% foretold
    * - F-05
      - The frozen table kept only M1 to M4, so a changed M5 strap, a cut signal
        wire on M6 or a changed M9 shape would have passed it, and fill at the
@@ -838,9 +839,9 @@ commit named.
        wire on any layer shows in sign-off's figure ``nets_rerouted``, whose
        goal is 1 (VDD alone). The layout has no metal fill.
      - Sign-off ``frozen`` and ``goals``
-     - passed in a frozen-only run on ECO 2's layout: every kept item and
-       layer unchanged, the V5 and V8 pads the only changes on M5 and M9,
-       cells 0 and nets routed again 1 (commit da1a4e5)
+     - passed: frozen 17 of 17 and the goals in the whole sign-off run of
+       ``ulrx_eco2`` (working tree of commit 2f1e68d); a frozen-only run with
+       M5 and M9 kept failed on the V5 and V8 pads alone
    * - F-06
      - The plan named no extraction, GDS, views or integration note for ECO 2,
        ``make signoff`` built two layouts, and "placed from the layout alone"
@@ -851,7 +852,8 @@ commit named.
        integration notes give the new budget; the sentence names the spots'
        source.
      - ``make signoff`` (own checks on ECO 2's layout)
-     - open until the record run of release 1.3
+     - open until the record run of release 1.3; the stage's extraction and
+       GDS and the own checks ran in the working tree of commit 2f1e68d
    * - F-07
      - The plan put the channel's west end at 20.80 um though the banks' halo
        ends at 19.80 um, said "widened", and called the new strap's span the

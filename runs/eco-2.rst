@@ -172,8 +172,10 @@ The project's checks on ECO 2's layout in the same working tree: floorplan and
 scan (16 chains, 19,469 of 19,469 flops stitched, SLVT 9.8%), rules (391 trunk
 nets, 22,768 pin-dense cells padded, reserved lines and notch clear), clock
 (mean insertion 381.5, 283.5 and 227.3 ps, skew 51.0, 34.2 and 27.8 ps at SS, TT
-and FF, as ECO 1's), the four-state reset check (4,039 output checks) and the
-scan shift of all 16 chains passed.
+and FF, as ECO 1's), the four-state reset check (4,039 output checks), the
+scan shift of all 16 chains, the equivalence of the routed ECO 2 netlist to the
+patched RTL (``EQUIVALENT (exit 0)``), and the views with their check (Liberty
+within 1.0 ps of routed timing at every corner) passed.
 
 Before and after
 ----------------

@@ -15,7 +15,9 @@ The picture is drawn from the routed DEF of ECO 1's layout by
 `scripts/layout_picture.py` (`make eco-image`): standard cells coloured by unit,
 every memory outlined and named, I/O pins as ticks on their edges, fill left
 out. It differs from route-9's picture (`make image`) in 20 of its 410,400
-pixels, where the ten gates stand, since ECO 1 moves nothing.
+pixels, where the ten gates stand, since ECO 1 moves nothing. ECO 2 adds only
+supply metal, which the picture does not draw, and its picture (`make
+eco2-image`) is the same file byte for byte.
 
 **Release 1.2 is signed off in its release run.** Release 1.2 is ECO 1 on the
 routed layout of release 1.1 (route-9): a write to CTRL is refused while SYMBOLS
@@ -30,6 +32,21 @@ passed, 4 not applicable), both with nothing left open, and every project check
 passed on the ECO's layout. The record run before it (`--record`, in a fresh
 clone of commit `23a73c7`) had given the same figures. `signoff/pending` is
 empty.
+
+**Release 1.3 is built and passes every sign-off check but `record` in a
+working-tree run; its record and release runs are open.** Release 1.3 is ECO 2
+on the routed layout of release 1.2: the block now keeps its static drop to
+2.0% per rail, leaving the chip's grid 1.0%, and release 1.2's VDD hot spot
+(2.62%) is mended by a VDD M8 strap at half the mesh's pitch in its gap, in two
+segments between clock trunks, with two V8 arrays and 16 via stacks on sites
+clear of every signal wire (plan section "Power grid", record
+`runs/eco-2.rst`). No cell or signal wire changes. The whole sign-off of
+`ulrx_eco2` in the working tree of commit `2f1e68d` passed 29 checks, with VDD
+at 1.46% and VSS at 1.30%, every goal met and every slack equal to ECO 1's; its
+`record` check fails until the record run writes its row into
+`runs/signoff.csv`. The project's checks on ECO 2's layout passed in the same
+working tree. The targets table below stays release 1.2's until the release run
+of release 1.3.
 
 ## Targets and results
 
@@ -49,7 +66,7 @@ specification's uncertainty.
 | Port skew | 5% of the period | 16.9 ps worst of 35.7 (1,098 port registers) | sign-off `clocks` |
 | Clock skew, core | 60 ps at every corner | 51.0 ps SS, 34.2 TT, 27.8 FF | `scripts/check_clock.tcl` |
 | Insertion delay, core | 380 ps at SS, within 370 to 390 | 381.5 ps (sign-off's mean 384.1 ps SS, 286.3 TT, 230.2 FF) | `scripts/check_clock.tcl` |
-| Static IR drop | 3% per rail | 2.62% VDD (18.3 mV), route-9 2.62% | sign-off `ir` |
+| Static IR drop | 3% per rail; the block's share 2.0% from release 1.3 | 2.62% VDD (18.3 mV), route-9 2.62%; ECO 2 1.46% VDD, 1.30% VSS (working-tree run) | sign-off `ir`, goal of `ulrx_eco2` |
 | Power | (no limit) | 184.1 mW (135.6 mW of it macros, estimated) on the workload at TT | sign-off `power` |
 | Throughput | 350 M RE/s (one RE in 4 cycles), 275 needed | 350.1 M RE/s on the workload; 256QAM at 4 layers on every carrier at exactly 4 cycles an RE | bench runs workload and qam256 |
 | Latency, read to first LLR | 15 cycles | 14, 15 with a pair-3 stall; 15 in pair3's worst case | design assertion in every bench run |
@@ -99,7 +116,7 @@ level.
 
 ## Closed and open
 
-Closed: the specification and its five reviews (`doc/`), the bit-exact
+Closed: the specification and its six reviews (`doc/`), the bit-exact
 reference model and its accuracy measurement, the whole RTL at full size, the
 testbench with its twelve sign-off runs and the full-rate 256QAM run against the
 model, constraints for both modes, the layout flow from synthesis through
@@ -113,10 +130,18 @@ edges run) and D-08 (the wrapping map sum run) are closed by ECO 1.
 
 Open:
 
-- The static drop on VDD is 2.62% on route-9, at one spot in the channel between
-  two antenna-buffer banks on the west edge (x 20 um, y 154 um); ECO 1 places no
-  gate within 25 um of it. The spot's cells and the grid there were not analysed
-  further.
+- Release 1.3 (ECO 2) is not yet signed off: its record run and release run,
+  `make signoff` with `--record` and then `--release` in fresh clones, which
+  build and sign off `ulrx`, `ulrx_eco1` and `ulrx_eco2` and run the project's
+  checks on ECO 2's layout, have not been run. Until the record run writes the
+  row of `ulrx_eco2` into `runs/signoff.csv`, sign-off's `record` check fails
+  for it. Release 1.2 and route-9 drop 2.62% on VDD, which meets the 3% limit
+  but not the block's new share of 2.0%.
+- Sign-off's drop analysis joins each M5 strap's rail vias and its via stacks,
+  which stand 4 nm apart, only inside each crossing with an M8 strap and at the
+  north end of each stretch, so the stretch north of a crossing is fed from one
+  end (record `runs/eco-2.rst`). In metal the strap is one shape. The figures
+  that sign-off reports, and that ECO 2 meets, include this.
 - The latency assertion's stamps belong to the RTL and are 6 bits, so an RE in
   flight for 64 cycles or more with `m_llr_tready` high throughout would be
   checked modulo 64.
@@ -128,9 +153,10 @@ Open:
 - Sign-off's `rtl` check, which compares the RTL with its synthesis, notes that
   it is not a full proof: in the release run, 660 of 61,229 compare points of
   `ulrx_eco1` (669 of `ulrx`), in the demapper's LLR registers, rest on 20,000
-  random cycles. The check passes; the full proof of the routed ECO netlist
-  against the patched RTL is `make eco-equivalence`, which passed in the same
-  run.
+  random cycles, and 312 of `ulrx_eco2` in its working-tree run. The check
+  passes; the full proof of the routed ECO netlist against the patched RTL is
+  `make eco-equivalence` (`make eco2-equivalence` for ECO 2), which passed in
+  the same runs.
 
 ## Building and testing
 
@@ -149,16 +175,24 @@ for ECO 1 the patched copy, its register unit bench, model and reset checks, the
 register unit bench of the bench patch on the frozen RTL (which must fail), the
 ECO round through detailed routing with its gate, the proof of the routed ECO
 netlist against the patched RTL, and the ECO stage on a moved start cell and on
-a gate at the hot spot (which must stop it). The last line counts the steps that passed
-and failed. Run through `.ci/run` with HOME unset in a clean clone of commit
+a gate at the hot spot (which must stop it), and for ECO 2 the patch search, the
+stage with the check of its new shapes, the stage on a via stack moved onto a
+reserved M6 line and on one added over a signal wire (which must stop it or fail
+the check), and sign-off's frozen check of ECO 2's layout. The rest of ECO 2's
+sign-off and its project checks are left to `make signoff`. The last line
+counts the steps that passed and failed. Run through `.ci/run` with HOME unset in a clean clone of commit
 `bb19ea1`, it passed 24 steps and failed none in 25 minutes 25 seconds.
 
-`make signoff` builds the frozen layout and then the ECO's from a clean
-checkout to GDS, runs the whole sign-off command on `ulrx` and then on
-`ulrx_eco1` (`SIGNOFF_ARGS` passes options such as `--record`, `SIGNOFF_JOBS`
-the checks at a time, 8 by default), and then every project check on the ECO's
-layout: floorplan and scan, rules, clock, reset, scan shift, equivalence, and
-the views with their check. It fails if any of them fails.
+`make signoff` builds the frozen layout, ECO 1's and ECO 2's from a clean
+checkout to GDS, runs the whole sign-off command on `ulrx`, `ulrx_eco1` and
+`ulrx_eco2` one after the other (`SIGNOFF_ARGS` passes options such as
+`--record`, `SIGNOFF_JOBS` the checks at a time, 8 by default), and then every
+project check on ECO 2's layout: floorplan and scan, rules, clock, reset, scan
+shift, equivalence, and the views with their check. It fails if any of them
+fails. ECO 2 keeps ECO 1's netlist and cells, so ECO 1's own checks are those
+of release 1.2's release run. The release run of release 1.2 took 3 hours 18
+minutes for two configurations; the third adds about an hour (59 minutes in the
+working-tree run), so each whole run is started at the start of a session.
 
 `make eco-views` writes the hand-off views of release 1.2, those of the ECO's
 layout, into `build/eco1/views`: the GDS merged with the macros, the netlist
@@ -179,7 +213,12 @@ the failing runs of the ECO's checks: `eco-bench-frozen-rtl` and
 `eco-bench-weak` (the new bench checks against five weaker copies of the
 patched sources, patches in `eco/weak/`), `eco-difference-bad` (the patch search on a netlist
 without the change) and `eco-layout-bad` (the ECO stage with a start cell
-moved, and with a gate on the VDD hot spot).
+moved, and with a gate on the VDD hot spot); for ECO 2 `eco2-patch`,
+`eco2-layout`, `eco2-final`, `eco2-layout-bad`, `eco2-image`, `eco2-views`,
+`eco2-check-views`, `eco2-port-hold`, `eco2-report` and `eco2-gate`, the project
+checks `eco2-check-floorplan`, `eco2-check-rules`, `eco2-check-clock`,
+`eco2-scan-shift` and `eco2-equivalence`, and `eco2-ir` (the drop analysis of
+ECO 1's and ECO 2's layouts with a sign-off power table, and the drop picture).
 
 The project needs the machine's `signoff` command for sign-off, and the
 synthesis, layout, simulation and equivalence programs listed in
@@ -198,7 +237,7 @@ KLayout, Python 3 with NumPy and Pillow, Tcl and GNU make do the rest.
 | `constraints/` | SDC by mode |
 | `flow/` | Layout flow, one script per stage, and the views |
 | `scripts/` | Project checks and the layout picture |
-| `signoff/` | Sign-off configurations of `ulrx` and `ulrx_eco1`, locked limits, pending list |
-| `eco/` | ECO 1: RTL and bench patches, the patch search, the layout stage, its make rules and design file |
+| `signoff/` | Sign-off configurations of `ulrx`, `ulrx_eco1` and `ulrx_eco2`, locked limits, pending list |
+| `eco/` | ECO 1: RTL and bench patches, the patch search, the layout stage, its make rules and design file; ECO 2: the drop spots, the grid patch search, the layout stage and the check of its new shapes, their failing inputs, make rules and the drop picture |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence programs |
