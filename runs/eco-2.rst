@@ -205,6 +205,16 @@ DRC markers not judged         83,683                83,715
 ECO 1's figures are those of the release run of release 1.2, and its VSS drop
 comes from the drop map above.
 
+CI
+--
+
+``.ci/run`` with HOME unset, in a clean clone of commit 9b70d86, passed 24 steps
+and failed none in 23 minutes 19 seconds. Its ECO round built ECO 2 with every
+check of the new shapes passing, its failing runs stopped as above, and
+sign-off's frozen check of ECO 2's layout passed 17 of 17 items. The clean build
+gave the same DEF digests as the working tree: route-9 913a050c..., ECO 1
+878afdba..., ECO 2 17f2b866...
+
 Not run yet
 -----------
 

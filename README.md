@@ -180,8 +180,10 @@ stage with the check of its new shapes, the stage on a via stack moved onto a
 reserved M6 line and on one added over a signal wire (which must stop it or fail
 the check), and sign-off's frozen check of ECO 2's layout. The rest of ECO 2's
 sign-off and its project checks are left to `make signoff`. The last line
-counts the steps that passed and failed. Run through `.ci/run` with HOME unset in a clean clone of commit
-`bb19ea1`, it passed 24 steps and failed none in 25 minutes 25 seconds.
+counts the steps that passed and failed. Run through `.ci/run` with HOME unset
+in a clean clone of commit `9b70d86`, it passed 24 steps and failed none in 23
+minutes 19 seconds, and rebuilt route-9, ECO 1 and ECO 2 to the DEF digests of
+the working-tree runs (913a050c..., 878afdba... and 17f2b866...).
 
 `make signoff` builds the frozen layout, ECO 1's and ECO 2's from a clean
 checkout to GDS, runs the whole sign-off command on `ulrx`, `ulrx_eco1` and
