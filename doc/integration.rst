@@ -26,7 +26,11 @@ within its share of 2.0% per rail (section `Static drop`_). No cell, port, pin,
 signal wire, clock or scan chain changes, and software sees no difference. The
 hand-off views of release 1.3 are those of ECO 2's layout (``make eco2-views``
 writes them into ``build/eco2/views``, and ``make eco2-check-views`` holds them
-against the layout).
+against the layout). In the working tree of commit 6d4609c the views' check
+passed with the Liberty arcs within 1.0 ps of routed timing at every corner,
+the clock-to-output of ``apb_pslverr`` equals ECO 1's, and the hold budgets at
+the ports (``make eco2-port-hold``) equal ECO 1's at every port group, mode and
+corner.
 
 Release 1.2
 -----------

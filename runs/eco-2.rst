@@ -175,7 +175,11 @@ nets, 22,768 pin-dense cells padded, reserved lines and notch clear), clock
 and FF, as ECO 1's), the four-state reset check (4,039 output checks), the
 scan shift of all 16 chains, the equivalence of the routed ECO 2 netlist to the
 patched RTL (``EQUIVALENT (exit 0)``), and the views with their check (Liberty
-within 1.0 ps of routed timing at every corner) passed.
+within 1.0 ps of routed timing at every corner) passed. The flow's report of
+the layout (``make eco2-report eco2-gate``, working tree of commit 6d4609c)
+gives setup +3.6 ps and hold +10.1 ps with every gate item passing, and the
+hold budgets at the ports (``make eco2-port-hold``) equal ECO 1's at every port
+group, mode and corner.
 
 Before and after
 ----------------
