@@ -52,9 +52,12 @@ of release 1.3.
 
 Figures come from the release run: the ECO's layout as `ulrx_eco1` signed it
 off and the project's checks of that layout, in the fresh clone of commit
-`29b6f77`; they equal the record run's and `runs/signoff.csv`'s. Commits after
-`29b6f77` change only the records, the review and integration documents and
-this README. Timing is sign-off's, on extracted parasitics with 5% OCV, 10% on
+`29b6f77`; they equal the record run's and `runs/signoff.csv`'s. The commits
+after `29b6f77` up to `796c6f8` change only the records, the review and
+integration documents and this README; the later ones add ECO 2, which leaves
+the route-9 and ECO 1 layouts as they were (the clean build of CI repeats their
+DEF digests), and the ECO 2 figures in the table name their run. Timing is
+sign-off's, on extracted parasitics with 5% OCV, 10% on
 the typical-only SRAM views (so memory paths are estimates) and the
 specification's uncertainty.
 
