@@ -226,4 +226,8 @@ The record and release runs of release 1.3 (``make signoff`` with
 ``--record`` and then ``--release``, each in a fresh clone, building and
 signing off ``ulrx``, ``ulrx_eco1`` and ``ulrx_eco2``) have not been run. Until
 the record run writes the row of ``ulrx_eco2`` into ``runs/signoff.csv``,
-sign-off's ``record`` check fails for it.
+sign-off's ``record`` check fails for it. The rule itself was run once with
+``SIGNOFF_ARGS="--only lock"`` in the working tree of commit 8ec2ab6, which is
+no sign-off: it printed the three DEF digests above, ran the lock check of all
+three configurations (SIGNOFF PARTIAL each) and then all eight project checks on
+ECO 2's layout, which passed, in 12 minutes 24 seconds with exit 0.
