@@ -1,7 +1,8 @@
 """Holds the final layout to the product's manufacturability rules.
 
 usage: openroad -python -exit scripts/check_rules.py FINAL.def
-Fails on a clock trunk wire below M6 away from the trunk's pins, an unpadded cell with six or more signal
+Fails on a clock trunk wire below M6 away from the trunk's pins (a trunk is every clock net that drives a
+clock buffer or inverter, or that reaches no register, clock gate or memory), an unpadded cell with six or more signal
 pins, and any shape on a reserved M6 or M7 track or in the notch.
 """
 import os
@@ -43,11 +44,22 @@ def within(box, pins, reach):
                and box[3] <= pin[3] + reach for pin in pins)
 
 
+def is_trunk(net):
+    """A clock net above the last buffer level: it drives a clock buffer or inverter, whatever else it
+    drives, or it reaches no register, clock gate or memory."""
+    if net.getSigType() != "CLOCK":
+        return False
+    loads = [iterm.getInst().getMaster() for iterm in net.getITerms() if not iterm.isOutputSignal()]
+    if any(layout_db.is_buffer(master) for master in loads):
+        return True
+    return not any(master.isBlock() or master.getName().startswith(("SDF", "DFF", "ICG")) for master in loads)
+
+
 def check_trunks(block, dbu):
     reach = round(PIN_ACCESS_UM * dbu)
-    trunks, access, low, length = 0, 0, Counter(), Counter()
+    trunks, access, low, length, by_net = 0, 0, Counter(), Counter(), {}
     for net in block.getNets():
-        if not layout_db.is_trunk(net) or net.getWire() is None:
+        if not is_trunk(net) or net.getWire() is None:
             continue
         trunks += 1
         pins = pin_boxes(net)
@@ -59,7 +71,13 @@ def check_trunks(block, dbu):
                 continue
             low[net.getName()] += 1
             if not via:
-                length[layer] += max(box[2] - box[0], box[3] - box[1]) / dbu
+                span = max(box[2] - box[0], box[3] - box[1]) / dbu
+                length[layer] += span
+                by_net.setdefault(net.getName(), Counter())[layer] += span
+    for name in sorted(low):
+        print(f"low trunk {name}: {low[name]} shapes"
+              + "".join(f", {by_net.get(name, {}).get(layer, 0.0):.1f} um on {layer}" for layer in LOW_LAYERS
+                        if by_net.get(name, {}).get(layer)))
     verdict("clock trunks on M6 and M7", trunks > 0 and not low,
             f"{trunks} routed trunk nets, {access} shapes below M6 at their pins, {sum(low.values())} shapes"
             f" below M6 elsewhere on {len(low)} nets"
