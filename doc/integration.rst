@@ -550,7 +550,8 @@ Power-up                Run both clocks, hold ``rst_n`` and ``apb_presetn`` low
                         reset, because until it does a core reset leaves both
                         input streams held.
 Both in mid-traffic     Reset the upstream blocks too, or follow with
-                        ``rst_n`` alone. With the upstream blocks running on,
+                        ``rst_n`` alone before software applies the
+                        configuration again. With the upstream blocks running on,
                         the block takes up traffic at the wrong beat and frames
                         bundles wrongly until the next core reset alone.
 ======================= =======================================================
@@ -568,8 +569,10 @@ The order of bring-up after power-up:
    COUNT above 69. Until then ``s_iq_tready`` and ``s_ch_tready``
    are low (Merapi-ULRX interface, section "Configuration transfer").
 4. The channel estimator and the fronthaul block start. A configuration binds
-   to the next slot whose first channel beat the core accepts, and a new set
-   must be applied before the channel beats of the slot that should use it.
+   to the next slot whose first channel beat leaves the block's two-beat input
+   buffer and opens a weight-store half (Merapi-ULRX interface, section "Slot
+   numbers"), and a new set must be applied before the channel beats of the
+   slot that should use it.
 
 ``scan_en`` is held at 0 in functional operation.
 

@@ -79,8 +79,8 @@ and its half is released at once.
 
 Slots without traffic may be skipped on either stream, in any pattern. The rules
 can pair IQ with the wrong weights only if the IQ stream falls 8 or more slots
-behind the channel stream, which the two halves never allow while the IQ of
-every slot that has weights is sent.
+behind the channel stream. The upstream blocks must keep the IQ stream less than
+8 slots behind the channel stream, as real-time streams are.
 
 IQ stream
 ---------
@@ -170,9 +170,11 @@ tlast       -              Last beat of the carrier's symbol
 =========== ============== =====================================================
 
 Code blocks are counted over the LLRs of one carrier in one slot, from LLR 0 of
-symbol 0. The first CB_MAP.SHORT blocks are CB_LEN_SHORT LLRs long and the rest
-up to CB_MAP.COUNT are CB_LEN_LONG long. Block 0 starts at LLR 0. No start is
-marked past the end of the last block. Both lengths must be at least 8.
+symbol 0. CB_MAP.COUNT is the number of blocks. The first CB_MAP.SHORT blocks
+are CB_LEN_SHORT LLRs long and the rest are CB_LEN_LONG long, so with SHORT
+above COUNT every block is short. Block 0 starts at LLR 0, and no start is
+marked past the end of the last block. With COUNT 0 no start is marked. Both
+lengths must be at least 8.
 
 Handshakes follow AXI4-Stream: a beat moves when tvalid and tready are both high
 in a cycle. m_llr_tvalid, once high, stays high until the beat moves, and the
@@ -250,7 +252,8 @@ the working set into the applied set and transfers the applied set to the core.
 While APPLY reads 1, a write to any register of the working set or to CTRL is
 refused with apb_pslverr and changes nothing. A reload of the applied set after
 a core reset also makes APPLY read 1, so a write that meets it is refused in the
-same way and software repeats it after APPLY reads 0. While the working set holds
+same way and software repeats it after APPLY reads 0 (section "Configuration
+transfer" gives how long that takes). While the working set holds
 SYMBOLS outside 1 to 14, or a BUNDLE_MAP with COUNT 0 or FIRST + COUNT above 69
 in any carrier, enabled or not, a write to CTRL is refused with apb_pslverr and
 changes nothing, so such a set is never applied and the slots keep the set
@@ -264,10 +267,23 @@ Configuration transfer
 The core takes the applied set by a four-phase handshake. It copies the set
 into a staging set when the synchronized request rises, and commits the staging
 set only if the request is still high three core cycles later. The committed set
-becomes the configuration of the next slot whose first channel beat the core
-accepts. A slot keeps its configuration until its last LLR has left, so a change
-between back-to-back slots never touches a slot in flight. APPLY reads 0 once
-the core's acknowledge has returned to the APB domain.
+becomes the configuration of the next slot whose first channel beat leaves the
+two-beat input buffer and opens a half. A slot keeps its configuration until its
+last LLR has left, so a change between back-to-back slots never touches a slot
+in flight. APPLY reads 0 once the core's acknowledge has returned to the APB
+domain.
+
+At the clock rates of section "Ports" the handshake takes a fixed number of
+apb_pclk edges. Counted from the edge at which the write of APPLY completes, a
+read that completes at the eighth edge or earlier returns APPLY 1, and one that
+completes at the ninth edge or later returns 0. A core reset that meets the
+transfer can delay its end. APPLY then reads 0 from the ninth edge after the
+write or the twelfth edge after rst_n rises, whichever is later. After a core
+reset alone, the reload has ended and APPLY reads 0 from the twelfth edge after
+rst_n rises. STATUS[1] reads 1 no later than APPLY reads 0 at the end of a
+transfer or reload. A core reset can end a transfer while STATUS[1] reads 0,
+before the reload raises APPLY again, so after a core reset software waits for
+STATUS[1] to read 1 before it waits for APPLY to read 0.
 
 Reset of one domain alone
 -------------------------
@@ -350,15 +366,20 @@ APPLY and an APB reset                   Cancelled if the request has not reache
                                          committed; the core keeps running in both
                                          cases
 Back-to-back slots with different        Each slot uses the set committed before
-configurations                           its first channel beat
+configurations                           its first channel beat leaves the
+                                         two-beat input buffer and opens a half
 Channel stream for slot n+2 while slot n The channel stream is held until the
 is still being equalized                 equalizer has finished slot n
 IQ beats of slot n before its weights    Held until the weights of slot n are
 are complete                             complete
 IQ beat whose slot number differs from   Accepted and discarded
 that of the older open half
-tlast at a position other than the one   Ignored; the block frames bundles by its
-stated above, on either input stream     own beat count from the configuration
+tlast at a position other than the one   Ignored, and the block frames bundles by
+stated above, on either input stream     its own beat count from the
+                                         configuration, except during the discard
+                                         after a core reset alone, which ends at
+                                         the first channel beat with tlast and
+                                         the last-bundle flag, wherever it stands
 IQ of a slot that has weights is never   Its half stays open, later IQ slots are
 sent                                     discarded and the channel stream is held
                                          until a core reset
@@ -382,7 +403,7 @@ store pair 3 that stalls the read issue within that span adds a cycle, and the
 engine's spacing of its writes allows two such stalls at most.
 
 The weight engine is ready for a new bundle within 480 cycles of the previous
-bundle's first beat, and writes its weights within 480 cycles of the bundle's
-first beat. Its schedule takes
+bundle's first beat, and writes its weights within 480 cycles of the cycle in
+which the bundle's first beat leaves the channel input buffer. Its schedule takes
 449 cycles, so with channel beats offered back to back the last beats of two
 consecutive bundles are accepted 450 cycles apart.

@@ -52,7 +52,13 @@ Load and capacity
 =================
 
 One RE of 4 layers takes 4 cycles with 8 lanes, because the lanes complete one
-layer a cycle. An RE with fewer layers takes as many cycles as it has layers.
+layer a cycle. With fewer layers an RE takes 3.3 to 3.6 cycles (3.6, 3.3 and
+3.4 at 1, 2 and 3 layers, from the first to the last LLR of a slot of 3 carriers
+of 3 bundles and 4 symbols), which is 389 to 424 M RE/s and stays above the
+275 M RE/s load. Below 4 layers the IQ intake sets the rate instead of the
+lanes, because the antenna buffer's banks are single-port and hold off the
+decompressor's writes in every cycle with a read, so an RE needs one read cycle
+and two write cycles (the 48 words of a PRB's eight beats, two at a time).
 
 ======================== ================== ==========================================
 Quantity                 Value              Derivation
