@@ -9,6 +9,7 @@ already has with the same function. A register of the resynthesized netlist
 that the routed one lacks becomes a new flop on the clock net of a register of the same module. An
 output port that changes is driven by a new buffer, and the loads of its old net keep the old driver.
 """
+import random
 import re
 import sys
 from pathlib import Path
@@ -17,6 +18,87 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from difference import Bdd, Evaluator, Netlist, changed_instances, read_functions, CLOCK_PINS, JOIN_CELLS, SCAN_PINS  # noqa: E402
 
 FLOP = re.compile(r"^(DFF|SDF)")
+# the region of a module with wide outputs is far too large for one set of decision diagrams, so its
+# endpoints are first compared as words of this many random leaf values
+VECTORS = 16384
+MASK = (1 << VECTORS) - 1
+ENDPOINT_NODES = 200_000
+REPAIR_NODES = 4_000_000
+
+
+class Words:
+    """Each leaf gets a fixed random word, and gates work on whole words."""
+
+    def __init__(self):
+        self.order = {}
+
+    def var(self, key):
+        if key not in self.order:
+            self.order[key] = random.Random(" ".join(key)).getrandbits(VECTORS)
+        return self.order[key]
+
+    def conj(self, f, g):
+        return f & g
+
+    def disj(self, f, g):
+        return f | g
+
+    def xor(self, f, g):
+        return f ^ g
+
+    def neg(self, f):
+        return f ^ MASK
+
+
+class Overflow(Exception):
+    pass
+
+
+class LimitedBdd(Bdd):
+    """Decision diagrams that give up past a node budget instead of ending the run."""
+
+    def __init__(self, limit):
+        super().__init__()
+        self.limit = limit
+
+    def node(self, level, low, high):
+        if len(self.nodes) > self.limit:
+            raise Overflow()
+        return super().node(level, low, high)
+
+
+class WordEvaluator(Evaluator):
+    def net(self, net):
+        if self.netlist.aliases.get(net, net) in ("1'b1", "1'h1"):
+            return MASK
+        return super().net(net)
+
+    def apply(self, tree, pins):
+        if tree[0] == "const":
+            return MASK if tree[1] else 0
+        return super().apply(tree, pins)
+# synthesis names a register after its signal and the kind of flop it infers, which a changed enable
+# or reset alters
+FLOP_KIND = re.compile(r"\$_[A-Z0-9]+_[A-Z0-9]*_?$")
+
+
+def match_registers(routed, synth):
+    """Gives a register of the new netlist the routed name of the same signal where only its kind differs."""
+    routed_by_signal = {}
+    for name, (master, _) in routed.instances.items():
+        if FLOP.match(master):
+            routed_by_signal.setdefault(FLOP_KIND.sub("", name), []).append(name)
+    mapping = {}
+    for name, (master, _) in synth.instances.items():
+        if not FLOP.match(master) or name in routed.instances:
+            continue
+        found = routed_by_signal.get(FLOP_KIND.sub("", name), [])
+        if len(found) == 1 and found[0] not in synth.instances:
+            mapping[name] = found[0]
+    synth.instances = {mapping.get(name, name): value for name, value in synth.instances.items()}
+    synth.driver = {net: (mapping.get(name, name), pin) for net, (name, pin) in synth.driver.items()}
+    synth.loads = {net: [(mapping.get(name, name), pin) for name, pin in loads] for net, loads in synth.loads.items()}
+    return mapping
 
 
 def natural(key):
@@ -24,6 +106,13 @@ def natural(key):
 
 
 def main():
+    try:
+        patch()
+    except Overflow:
+        sys.exit(f"gate_patch: the repair needs more than {REPAIR_NODES} diagram nodes")
+
+
+def patch():
     routed_path, synth_path, platform, rtl_patch, rtl_dir, prefix, out_path, report_path = sys.argv[1:9]
     functions = read_functions(platform)
     routed = Netlist(routed_path, functions)
@@ -33,6 +122,9 @@ def main():
     def note(line):
         report.append(line)
         print(line, flush=True)
+
+    for name, routed_name in sorted(match_registers(routed, synth).items()):
+        note(f"register {name} of the new netlist is the routed {routed_name}")
 
     # region: endpoints of the changed modules, and every endpoint that reads their registers
     modules, instances = changed_instances(rtl_patch, rtl_dir)
@@ -61,37 +153,62 @@ def main():
     note(f"endpoints in the region: {len(region)}")
 
     # endpoints whose function changes
-    bdd = Bdd()
-    leaves = set()
+    # Random words find most changes at once. Every endpoint whose words agree is then compared by
+    # decision diagrams of its own, within a node budget, since a change under a rare condition (an
+    # address decode, say) leaves the words alike; an endpoint past the budget rests on its words.
+    words = Words()
+    word_old = WordEvaluator(words, routed)
+    word_new = WordEvaluator(words, synth)
+    changed, by_words = [], []
     for point in region:
-        leaves |= synth.leaf_registers(synth_points[point])
-        if point in routed_points:
-            leaves |= routed.leaf_registers(routed_points[point])
-    for key in sorted(leaves, key=natural):
-        bdd.var(key)
-    old = Evaluator(bdd, routed)
-    new = Evaluator(bdd, synth)
-    changed = [point for point in region
-               if point not in routed_points or old.net(routed_points[point]) != new.net(synth_points[point])]
+        if point not in routed_points:
+            changed.append(point)
+            continue
+        if word_old.net(routed_points[point]) != word_new.net(synth_points[point]):
+            changed.append(point)
+            continue
+        local = LimitedBdd(ENDPOINT_NODES)
+        keys = synth.leaf_registers(synth_points[point]) | routed.leaf_registers(routed_points[point])
+        for key in sorted(keys, key=natural):
+            local.var(key)
+        try:
+            if Evaluator(local, routed).net(routed_points[point]) != Evaluator(local, synth).net(synth_points[point]):
+                changed.append(point)
+        except Overflow:
+            by_words.append(point)
     note(f"endpoints whose function changes: {len(changed)}")
     for point in changed:
         note(f"  {point[0]}/{point[1]}")
+    note(f"endpoints judged unchanged by {VECTORS} random words alone, past {ENDPOINT_NODES} nodes: {len(by_words)}")
     if not changed:
         sys.exit("gate_patch: no endpoint of the region changes its function")
 
-    # nets of the routed design by function, for the import to stop at
-    routed_region = set()
-    for point in region:
+    # the repair works on decision diagrams over the leaves of the changed endpoints
+    # A set that outgrows its budget is started again, and the repairs found so far are rebuilt in it.
+    leaves = set()
+    for point in changed:
+        leaves |= synth.leaf_registers(synth_points[point])
         if point in routed_points:
-            routed.cone(routed_points[point], routed_region)
-    routed_by_function = {}
-    for routed_net in sorted(routed_region):
-        routed_by_function.setdefault(old.net(routed_net), routed_net)
-    for leaf_key, level in list(bdd.order.items()):
-        if leaf_key[0] == "input" and leaf_key[1] in routed.loads:
-            routed_by_function.setdefault(bdd.var(leaf_key), leaf_key[1])
-        elif leaf_key[0] in routed.instances:
-            routed_by_function.setdefault(bdd.var(leaf_key), routed.instances[leaf_key[0]][1][leaf_key[1]])
+            leaves |= routed.leaf_registers(routed_points[point])
+    repair_specs = []
+    bdd = old = new = None
+    substitute = {}
+
+    def rebuild():
+        nonlocal bdd, old, new, substitute
+        bdd = LimitedBdd(REPAIR_NODES)
+        for key in sorted(leaves, key=natural):
+            bdd.var(key)
+        old = Evaluator(bdd, routed)
+        new = Evaluator(bdd, synth)
+        substitute = {}
+        for net, kind, complement, term in repair_specs:
+            present = Evaluator(bdd, routed, dict(substitute)).net(net)
+            value = new.net(term)
+            value = bdd.neg(value) if complement else value
+            substitute[net] = bdd.disj(present, value) if kind == "or" else bdd.conj(present, value)
+
+    rebuild()
 
     gates = {}
     made = {}
@@ -179,11 +296,11 @@ def main():
         return points
 
     synth_region = set()
-    for point in region:
+    for point in changed:
         synth.cone(synth_points[point], synth_region)
+    too_large = set(by_words)
     synth_support = {net: len(synth.leaf_registers(net)) for net in synth_region}
     synth_nets = sorted(synth_region, key=lambda net: (synth_support[net], net))
-    substitute = {}
 
     def rectify(points):
         common = None
@@ -199,47 +316,60 @@ def main():
         for point in points:
             groups.setdefault((point[0].split("[")[0], point[1]), point)
         sample = sorted(groups.values())
-        current = Evaluator(bdd, routed, dict(substitute))
+        rebuild()
         for net in candidates:
             reach = fanout_points(net)
             if not set(points) <= reach or net in substitute:
                 continue
-            bdd.cache.clear()
-            free = bdd.top_var(("rectify", net))
-            trial = Evaluator(bdd, routed, {**substitute, net: free})
-            allowed_high, allowed_low = 1, 1
-            for point in sample:
-                target = new.net(synth_points[point])
-                value_low, value_high = bdd.cofactors(trial.net(routed_points[point]), bdd.order[("rectify", net)])
-                allowed_high = bdd.conj(allowed_high, bdd.neg(bdd.xor(value_high, target)))
-                allowed_low = bdd.conj(allowed_low, bdd.neg(bdd.xor(value_low, target)))
-            if bdd.disj(allowed_high, allowed_low) != 1:
+            try:
+                found = try_net(net, points, reach, sample)
+            except Overflow:
+                print(f"  {net}: past the node budget", flush=True)
+                rebuild()
                 continue
-            care = bdd.xor(allowed_high, allowed_low)
-            required = bdd.conj(care, allowed_high)
-            present = current.net(net)
-            joins = []
-            if bdd.conj(care, bdd.conj(bdd.neg(required), present)) == 0:
-                joins.append(("or", bdd.conj(care, bdd.conj(required, bdd.neg(present))),
-                              bdd.conj(care, bdd.neg(required))))
-            if bdd.conj(care, bdd.conj(required, bdd.neg(present))) == 0:
-                joins.append(("and", bdd.conj(care, required),
-                              bdd.conj(care, bdd.conj(bdd.neg(required), present))))
-            for candidate in synth_nets:
-                value = new.net(candidate)
-                if value in (0, 1):
-                    continue
-                for kind, must_high, must_low in joins:
-                    for complement in (False, True):
-                        term = bdd.neg(value) if complement else value
-                        if bdd.conj(must_high, bdd.neg(term)) != 0 or bdd.conj(must_low, term) != 0:
-                            continue
-                        function = bdd.disj(present, term) if kind == "or" else bdd.conj(present, term)
-                        final = Evaluator(bdd, routed, {**substitute, net: function})
-                        if any(final.net(routed_points[point]) != new.net(synth_points[point])
-                               for point in sorted(reach) if point in synth_points and point not in new_points):
-                            continue
-                        return net, kind, complement, candidate, function
+            if found:
+                return found
+        return None
+
+    def try_net(net, points, reach, sample):
+        current = Evaluator(bdd, routed, dict(substitute))
+        bdd.cache.clear()
+        free = bdd.top_var(("rectify", net))
+        trial = Evaluator(bdd, routed, {**substitute, net: free})
+        allowed_high, allowed_low = 1, 1
+        for point in sample:
+            target = new.net(synth_points[point])
+            value_low, value_high = bdd.cofactors(trial.net(routed_points[point]), bdd.order[("rectify", net)])
+            allowed_high = bdd.conj(allowed_high, bdd.neg(bdd.xor(value_high, target)))
+            allowed_low = bdd.conj(allowed_low, bdd.neg(bdd.xor(value_low, target)))
+        if bdd.disj(allowed_high, allowed_low) != 1:
+            return None
+        care = bdd.xor(allowed_high, allowed_low)
+        required = bdd.conj(care, allowed_high)
+        present = current.net(net)
+        joins = []
+        if bdd.conj(care, bdd.conj(bdd.neg(required), present)) == 0:
+            joins.append(("or", bdd.conj(care, bdd.conj(required, bdd.neg(present))),
+                          bdd.conj(care, bdd.neg(required))))
+        if bdd.conj(care, bdd.conj(required, bdd.neg(present))) == 0:
+            joins.append(("and", bdd.conj(care, required),
+                          bdd.conj(care, bdd.conj(bdd.neg(required), present))))
+        for candidate in synth_nets:
+            value = new.net(candidate)
+            if value in (0, 1):
+                continue
+            for kind, must_high, must_low in joins:
+                for complement in (False, True):
+                    term = bdd.neg(value) if complement else value
+                    if bdd.conj(must_high, bdd.neg(term)) != 0 or bdd.conj(must_low, term) != 0:
+                        continue
+                    function = bdd.disj(present, term) if kind == "or" else bdd.conj(present, term)
+                    final = Evaluator(bdd, routed, {**substitute, net: function})
+                    if any(final.net(routed_points[point]) != new.net(synth_points[point])
+                           for point in sorted(reach)
+                           if point in synth_points and point not in new_points and point not in too_large):
+                        continue
+                    return net, kind, complement, candidate, function
         return None
 
     new_points = {point for point in changed if point not in routed_points}
@@ -255,7 +385,7 @@ def main():
         found = rectify(group)
         if found:
             net, kind, complement, term, function = found
-            substitute[net] = function
+            repair_specs.append((net, kind, complement, term))
             repairs.append((net, kind, complement, term, group))
             continue
         if len(group) == 1 and depth >= len(splits):
@@ -271,6 +401,21 @@ def main():
         for part in parts.values():
             level[tuple(part)] = depth
             pending.append(part)
+
+    rebuild()
+    # nets of the routed design by function, for the import to stop at
+    routed_region = set()
+    for point in changed:
+        if point in routed_points:
+            routed.cone(routed_points[point], routed_region)
+    routed_by_function = {}
+    for routed_net in sorted(routed_region):
+        routed_by_function.setdefault(old.net(routed_net), routed_net)
+    for leaf_key in list(bdd.order):
+        if leaf_key[0] == "input" and leaf_key[1] in routed.loads:
+            routed_by_function.setdefault(bdd.var(leaf_key), leaf_key[1])
+        elif leaf_key[0] in routed.instances:
+            routed_by_function.setdefault(bdd.var(leaf_key), routed.instances[leaf_key[0]][1][leaf_key[1]])
 
     moves = []
     for net, kind, complement, term, group in repairs:
@@ -292,9 +437,21 @@ def main():
 
     # every endpoint of the region, with the repairs
     patched = Evaluator(bdd, routed, dict(substitute))
-    for point in region:
+    checked = set(changed)
+    for net in substitute:
+        checked |= fanout_points(net)
+    skipped = sorted(checked & too_large)
+    note(f"endpoints checked with the repairs: {len(checked - too_large)}; left to the proof, past the node budget: {len(skipped)}")
+    for point in sorted(checked - too_large):
         if point in routed_points and point not in cone_points and point not in new_points:
-            if patched.net(routed_points[point]) != new.net(synth_points[point]):
+            try:
+                wrong = patched.net(routed_points[point]) != new.net(synth_points[point])
+            except Overflow:
+                note(f"  {point[0]}/{point[1]}: past the node budget, left to the proof")
+                rebuild()
+                patched = Evaluator(bdd, routed, dict(substitute))
+                continue
+            if wrong:
                 sys.exit(f"gate_patch: {point[0]}/{point[1]} is still wrong after the repairs")
 
     flop_inputs = {}
