@@ -409,15 +409,19 @@ def patch():
         if point in routed_points:
             routed.cone(routed_points[point], routed_region)
     routed_by_function = {}
-    for routed_net in sorted(routed_region):
-        routed_by_function.setdefault(old.net(routed_net), routed_net)
+    equivalents = {}
     for leaf_key in list(bdd.order):
         if leaf_key[0] == "input" and leaf_key[1] in routed.loads:
             routed_by_function.setdefault(bdd.var(leaf_key), leaf_key[1])
         elif leaf_key[0] in routed.instances:
             routed_by_function.setdefault(bdd.var(leaf_key), routed.instances[leaf_key[0]][1][leaf_key[1]])
+    for routed_net in sorted(routed_region):
+        function = old.net(routed_net)
+        routed_by_function.setdefault(function, routed_net)
+        equivalents.setdefault(function, []).append(routed_net)
 
     moves = []
+    joins = []
     for net, kind, complement, term, group in repairs:
         source = import_net(term)
         if complement:
@@ -425,6 +429,7 @@ def patch():
             gates[inverter] = ("INVx1_ASAP7_75t_R", "Y", {"A": source}, f"complement of {term}")
             source = ("new", f"{inverter}_y")
         join = f"{prefix}_g{len(gates) + 1}"
+        joins.append(join)
         gates[join] = (JOIN_CELLS[kind], "Y", {"A": ("routed", net), "B": source}, f"{kind} of {net} and {term}")
         note(f"repair of {len(group)} endpoints: {kind} of routed {net} and{' not' if complement else ''} {term}")
         for name, pin in routed_loads.get(net, []):
@@ -483,6 +488,17 @@ def patch():
             wiring += f" {clock_pin} {{routed {{{clock_net}}}}}"
             out.write(f"    {{{flop} {master} {next(iter(outputs))} {{{wiring}}}}}\n")
         out.write("}\n")
+        # other routed nets of the same function as a gate input (buffered copies), for the stage to
+        # take the nearest
+        out.write("set eco_alternatives {\n")
+        inputs = sorted({source[1] for gate, (master, pin, inputs, origin) in gates.items() if gate not in joins
+                         for source in inputs.values() if source[0] == "routed"})
+        for net in inputs:
+            same = [other for other in equivalents.get(old.net(net), []) if other != net]
+            if same:
+                out.write(f"    {{{{{net}}} {{{' '.join('{' + other + '}' for other in same)}}}}}\n")
+        out.write("}\n")
+        out.write(f"set eco_joins {{{' '.join(joins)}}}\n")
         out.write("set eco_moves {\n")
         for name, pin, source in moves:
             out.write(f"    {{{{{name}}} {pin} {{{source[0]} {{{source[1]}}}}}}}\n")
