@@ -187,26 +187,27 @@ equivalence-bad: $(RESULTS)/6_final.odb
 
 include eco/eco.mk
 include eco/eco2.mk
+include eco/eco3.mk
 
-# the whole sign-off from a clean build of the frozen level, ECO 1 and ECO 2, then the project's own
-# checks on ECO 2's layout; all run before the verdict
-# The three configurations run one after the other, 8 checks at a time. Side by side at 4 checks each,
-# with the own checks beside them, the machine ran out of memory and the second run was stopped
-# (record "ECO 1"); one run alone at 8 checks fitted in release 1.1's release run, in about half the
-# time of 4. The checks of the frozen layout are those of release 1.1, whose layout this build
-# repeats exactly, and ECO 2 keeps ECO 1's netlist and every cell, so the own checks run on ECO 2's
-# layout alone.
+# the whole sign-off from a clean build of the frozen level and the three ECOs, then the project's own
+# checks on ECO 3's layout; all run before the verdict
+# The configurations run one after the other, 8 checks at a time. Side by side at 4 checks each, with the
+# own checks beside them, the machine ran out of memory and the second run was stopped (record "ECO 1");
+# one run alone at 8 checks fitted in release 1.1's release run, in about half the time of 4. The layouts
+# of route-9, ECO 1 and ECO 2 are rebuilt exactly as they were signed off, and their own checks are those
+# of their releases, so the own checks run on ECO 3's layout alone.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
-ECO2_CHECKS := eco2-check-floorplan eco2-check-rules eco2-check-clock eco-xcheck eco2-scan-shift eco2-equivalence \
-               eco2-views eco2-check-views
-signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO2_RESULTS)/6_final.gds
-	sha256sum $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO2_RESULTS)/6_final.def
+ECO3_CHECKS := eco3-check-floorplan eco3-check-rules eco3-check-clock eco3-xcheck eco3-scan-shift eco3-equivalence \
+               eco3-views eco3-check-views
+signoff: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds $(ECO2_RESULTS)/6_final.gds $(ECO3_RESULTS)/6_final.gds
+	sha256sum $(RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def $(ECO2_RESULTS)/6_final.def $(ECO3_RESULTS)/6_final.def
 	status=0; \
 	signoff run signoff/ulrx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/ulrx_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/ulrx_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k $(ECO2_CHECKS) THREADS=4 || status=1; \
+	signoff run signoff/ulrx_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k $(ECO3_CHECKS) THREADS=4 || status=1; \
 	exit $$status
 
 clean:

@@ -305,9 +305,23 @@ applied, not the working set. STATUS[1] reads 1 once that set is committed.
 After a core reset alone the core takes up traffic at a slot boundary. Channel
 beats are accepted and discarded up to and including the first beat that
 carries both tlast and the last-bundle flag, and the next channel beat starts a
-whole slot, which is processed. When the APB domain was in reset too at some
-time during the core reset, as at power-up, the upstream blocks are taken to
-have been reset with the block, and the first channel beat starts a whole slot.
+whole slot, which is processed. When the APB domain was in reset too during
+the core reset, as at power-up, the upstream blocks are taken to have been reset
+with the block, and the first channel beat starts a whole slot.
+
+The APB reset counts as shared when a core clock edge at which rst_n is sampled
+low falls after the second APB clock edge at which apb_presetn is sampled low,
+and not after the second APB clock edge at which apb_presetn is sampled high
+again. Between those two APB edges the APB domain's synchronized reset is high,
+and the core samples it through a two-flop synchronizer of its own at the edges
+at which it samples rst_n. A core edge close to either APB edge may count or
+not. An APB reset whose second low sample comes after the last core edge with
+rst_n sampled low does not count, even though apb_presetn fell while rst_n was
+low, and neither does an APB reset during the reload that follows the core
+reset. At power-up the APB domain's synchronizer holds no defined value before
+its second edge with apb_presetn low, so rst_n must still be sampled low at a
+core edge after that APB edge, or the first slot may be taken up either way.
+
 Note that a reset of both domains in the middle of traffic, with the upstream
 blocks running on, is therefore taken up at the wrong beat, and its bundles are
 framed wrongly until the next core reset alone. IQ beats follow the rules of "Slot numbers": they are held

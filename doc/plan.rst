@@ -1143,10 +1143,12 @@ The product's yield rules are applied by script at build time to run-time copies
 of the kit files that they change. The kit itself is not touched, and the rules
 only tighten it.
 
-1. Clock trunks (every clock net above the last buffer level, that is every
-   clock net that reaches no register, clock gate or memory, the nets between
-   delay buffers in front of a memory or gate included) route on M6 and M7
-   only. Leaf nets may use M2 to M7.
+1. Clock trunks (every clock net above the last buffer level) route on M6 and
+   M7 only. A trunk is every clock net that drives a clock buffer or inverter,
+   whatever else it drives, such as a clock gate that the tree builder raised
+   a level, and every clock net that reaches no register, clock gate or
+   memory. Leaf nets, which drive only registers, clock gates and memories,
+   may use M2 to M7. Vias and short jogs into a pin may leave M6 and M7.
 2. Every cell with six or more signal pins gets one site (54 nm) of placement
    padding on each side, before every legalization. The scan flop
    ``SDFHx1_ASAP7_75t_R`` and the gate ``ICGx1_ASAP7_75t_R`` have fewer and are
@@ -1390,3 +1392,94 @@ shapes and order, outline, placement of every start cell and clock tree.
 command on both configurations, and runs the project's own checks on the ECO's
 layout: floorplan and scan, rules, clock, the four-state reset check, the scan
 shift of all 16 chains, equivalence and the views with their check.
+
+=====
+ECO 3
+=====
+
+Release 1.3 has two faults at the ports and one rule applied to fewer nets than
+the requirements name. ECO 3 mends all three on the routed release 1.3 layout
+(ECO 2), with the RTL of release 1.1 unchanged and the change carried by
+patches in ``eco/``, applied after those of ECO 1.
+
+* A slot whose configuration enables no carrier held its weight-store half from
+  its first channel beat, and the decompressor's empty-slot skip released it
+  only once the slot's last bundle had left the weight engine. Until then the
+  half was the older open half, so IQ of the next slot was discarded (Merapi-ULRX
+  interface, section "Slot numbers"). The channel input now frames and sends
+  such a slot as before, but holds no half for it and marks no half last-sent,
+  so the half is free at once and the next slot on it does not find it
+  complete before its own weights are. The decompressor's skip is no longer
+  reached and stays as it is.
+* The flag that records an APB reset shared with a core reset took only the
+  last edge of the core reset, and kept taking in the APB reset after it until
+  a set was committed, so an APB reset during the reload counted too. It now
+  accumulates over the edges of the core reset and is cleared outside it, and
+  the channel input decides at the first edge after the core reset whether it
+  discards to a slot boundary. The window in edges of both clocks is stated in
+  Merapi-ULRX interface, section "Reset of one domain alone".
+* A clock net that drives a clock buffer or inverter and a sink together (a
+  clock gate raised a level by the tree builder) lies above the last buffer
+  level, but the flow held only nets without sinks to M6 and M7. Three such
+  nets of release 1.3 have 27 um of wire on M2 to M5 away from their pins.
+
+Gate patch of ECO 3
+===================
+
+The RTL patch changes ``ulrx_channel_in`` alone and adds no register. The
+patched copy is synthesized with the frozen script and constraints, and
+``eco/gate_patch.py`` derives the gate patch against the routed netlist of ECO 2
+as ECO 1's method does, with three
+differences that the larger region needs.
+
+1. The region behind the channel input has 4,465 endpoints, too many for one
+   set of decision diagrams. Each endpoint is first compared on words of 16,384
+   random values of the leaves, and each endpoint whose words agree is then
+   compared by diagrams of its own within 200,000 nodes, since a change under a
+   rare condition leaves the words alike. An endpoint past that budget rests on
+   its words and on the equivalence proof of the routed netlist.
+2. The changed endpoints are repaired group by group: all of them, then by
+   module, by register and one by one, each by joining one routed net with one
+   synthesized net. An endpoint that has no such net takes the synthesized
+   logic of its input.
+3. A register whose inferred kind changes (an enable dropped) keeps its routed
+   name.
+
+For ECO 3 this gives 32 gates in eight repairs: six joins, on the two
+``half_held`` bits, the two ``last_sent`` bits and the two ``mode`` bits, and the
+whole logic of ``oldest_half`` and ``reset_together``.
+
+Layout of ECO 3
+===============
+
+The ECO runs on the final database of ECO 2. The gates lie on the channel
+input's control paths, which have little slack, so each gate is placed between
+the drivers of its inputs and the loads of its output, each net counted once,
+and a joining gate between the driver and the loads of the net it joins. Each
+input that the routed design carries as several buffered copies reads the copy
+whose driver is nearest. Logic gates take the SLVT flavour and inverters the
+LVT one, at the next drive strength where the library has one. Fillers and
+decaps around the new gates give up their sites, and the legalizer moves only
+the new gates around locked start cells. The nets that the patch touches and
+the clock trunks with wire below M6 lose their wires and are routed again, the
+trunks held to M6 and M7, and fill, parasitics, GDS and views follow as in the
+frozen flow. The rule check with the trunk class of section `Manufacturability
+rules`_ runs on the stage's layout, and the stage fails if it fails.
+
+The targets, set from the gate patch and a trial of the stage before the layout
+run, are 32 cells added, none moved, removed or resized, at most 90 nets routed
+again, and ECO 2's drop of at most 2.0% per rail. The timing targets are those
+of release 1.3: setup slack of at least 0 and hold slack of at least +5 ps in
+both modes at every corner, port skew, core skew within 60 ps and an insertion
+delay of 370 to 390 ps at SS.
+
+Sign-off of ECO 3
+=================
+
+The configuration ``ulrx_eco3`` has the limits of ``ulrx``, the copy with both
+patches as its design and synthesized netlist, and a frozen table that starts
+from the rebuilt ECO 2 layout and keeps its ports, pin shapes and order,
+outline, placement of every start cell and clock tree. ``make signoff`` builds
+the four layouts from a clean checkout, signs off ``ulrx``, ``ulrx_eco1``,
+``ulrx_eco2`` and ``ulrx_eco3``, and runs the project's own checks on ECO 3's
+layout.

@@ -90,6 +90,13 @@ background eco_function signoff_step signoff/ulrx_eco1.toml --only lock,design,b
     --out build/signoff/eco_function
 step eco_tests make eco-unit-config eco-model eco-xcheck eco-unit-config-frozen-rtl
 
+# ECO 3: the patched copy, its function checks, every bench run on it, the new cases on ECO 1's RTL, where
+# each must fail, the weaker copies of the patch, the model and the reset check
+step eco3_sources make eco3-src
+background eco3_function signoff_step signoff/ulrx_eco3.toml --only lock,design,bench,coverage,mutants -j 3 \
+    --out build/signoff/eco3_function
+step eco3_tests make eco3-bench eco3-bench-eco1-rtl eco3-bench-weak eco3-model eco3-xcheck
+
 # layout flow at full size through detailed routing and the GDS
 step flow make final THREADS=8
 
@@ -99,9 +106,16 @@ step flow make final THREADS=8
 # ECO 2 on ECO 1's layout beside them: the grid patch, the stage with the check of its new shapes, the
 # stage's failing runs on a pillar on a reserved line and on a signal wire, and sign-off's frozen check
 # of its layout
+# ECO 3 on ECO 2's layout follows: the rule check that fails on ECO 2's layout and lists its low trunks,
+# the gate patch and its failing run on a netlist without the change, the stage and its failing runs on a
+# moved start cell and a trunk left off the list, the proof against the patched RTL, the rule check of
+# its layout, and sign-off's frozen check of it
 eco_rounds() {
     make -j 3 eco-final eco-report eco-gate eco-equivalence eco-layout-bad eco2-layout eco2-layout-bad THREADS=4 &&
-    signoff_step signoff/ulrx_eco2.toml --only frozen -j 4 --out build/signoff/eco2_frozen
+    signoff_step signoff/ulrx_eco2.toml --only frozen -j 4 --out build/signoff/eco2_frozen &&
+    make -j 3 eco3-final eco3-trunks-eco2 eco3-patch-bad eco3-layout-bad THREADS=4 &&
+    make -j 2 eco3-equivalence eco3-check-rules eco3-report eco3-gate THREADS=4 &&
+    signoff_step signoff/ulrx_eco3.toml --only frozen -j 4 --out build/signoff/eco3_frozen
 }
 background eco_round eco_rounds
 # the clock check reads three corners in a single thread, so it runs beside the rest
@@ -111,7 +125,6 @@ step views_check make check-views THREADS=8
 step flow_report make report
 step flow_gate make gate
 step floorplan_check make check-floorplan
-step rules_check make check-rules
 step scan_shift make scan-shift
 # the equivalence proof runs beside the early sign-off run
 background equivalence make equivalence THREADS=4
@@ -121,6 +134,7 @@ collect clock_check
 collect signoff_function
 collect eco_round
 collect eco_function
+collect eco3_function
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
