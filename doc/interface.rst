@@ -314,8 +314,8 @@ low falls after the second APB clock edge at which apb_presetn is sampled low,
 and not after the second APB clock edge at which apb_presetn is sampled high
 again. Between those two APB edges the APB domain's synchronized reset is high,
 and the core samples it through a two-flop synchronizer of its own at the edges
-at which it samples rst_n. A core edge close to either APB edge may count or
-not. An APB reset whose second low sample comes after the last core edge with
+at which it samples rst_n. A core edge within one core clock period of either
+APB edge may count or not. An APB reset whose second low sample comes after the last core edge with
 rst_n sampled low does not count, even though apb_presetn fell while rst_n was
 low, and neither does an APB reset during the reload that follows the core
 reset. At power-up the APB domain's synchronizer holds no defined value before

@@ -1148,7 +1148,8 @@ only tighten it.
    whatever else it drives, such as a clock gate that the tree builder raised
    a level, and every clock net that reaches no register, clock gate or
    memory. Leaf nets, which drive only registers, clock gates and memories,
-   may use M2 to M7. Vias and short jogs into a pin may leave M6 and M7.
+   may use M2 to M7. A trunk may leave M6 and M7 only for the via stack into a
+   pin and its pads, within 0.5 um of the pin.
 2. Every cell with six or more signal pins gets one site (54 nm) of placement
    padding on each side, before every legalization. The scan flop
    ``SDFHx1_ASAP7_75t_R`` and the gate ``ICGx1_ASAP7_75t_R`` have fewer and are
@@ -1459,16 +1460,21 @@ and a joining gate between the driver and the loads of the net it joins. Each
 input that the routed design carries as several buffered copies reads the copy
 whose driver is nearest. Logic gates take the SLVT flavour and inverters the
 LVT one, at the next drive strength where the library has one. Fillers and
-decaps around the new gates give up their sites, and the legalizer moves only
-the new gates around locked start cells. The nets that the patch touches and
+decaps within 4 um along the row and 1 um across it of each new gate give up
+their sites, and the legalizer, with the padding of rule 2 on every pin-dense
+cell, moves only the new gates around locked start cells. The nets that the patch touches and
 the clock trunks with wire below M6 lose their wires and are routed again, the
 trunks held to M6 and M7, and fill, parasitics, GDS and views follow as in the
 frozen flow. The rule check with the trunk class of section `Manufacturability
 rules`_ runs on the stage's layout, and the stage fails if it fails.
 
 The targets, set from the gate patch and a trial of the stage before the layout
-run, are 32 cells added, none moved, removed or resized, at most 90 nets routed
-again, and ECO 2's drop of at most 2.0% per rail. The timing targets are those
+run and held by goals of ``ulrx_eco3``, are 32 cells added, none moved, removed
+or resized, fill not counted, at most 90 nets routed again, and ECO 2's drop of
+at most 2.0% per rail. The trial routed 89 nets with no router violation, and
+its flow timing, extracted at the slow corner, was ECO 2's: setup +3.6 ps and
+hold +10.1 ps. Rerouting the three trunks changes wires only, so the frozen
+clock tree (its cells, places and sinks) holds. The timing targets are those
 of release 1.3: setup slack of at least 0 and hold slack of at least +5 ps in
 both modes at every corner, port skew, core skew within 60 ps and an insertion
 delay of 370 to 390 ps at SS.
