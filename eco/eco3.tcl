@@ -86,7 +86,6 @@ foreach gate $eco_gates {
     foreach {input source} $inputs {
         set net [source_net $source]
         [$inst findITerm $input] connect $net
-        lappend touched $net
     }
 }
 
@@ -264,7 +263,6 @@ foreach gate $eco_gates {
             set iterm [$inst findITerm $input]
             $iterm disconnect
             $iterm connect [find_net $best]
-            lappend touched [find_net $best]
             incr rewired
         }
     }
@@ -305,8 +303,9 @@ check_placement
 
 # routing
 # The trunks get their layers before the incremental global route, whose guides the detailed router
-# follows, and each is made to route again by taking its driver off the net and back. Only the touched
-# nets and those trunks lose their wires.
+# follows, and each is made to route again by taking its driver off the net and back. Only the nets of
+# the new cells, those whose loads moved and those trunks lose their wires: a net that a gate read only
+# before its input moved to a nearer copy keeps its wire.
 set ::trunk_nets [lmap net $trunks {$net getName}]
 step_hook before_detailed_route
 foreach net $low_trunks {
@@ -323,6 +322,7 @@ foreach net $rerouted {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "eco3: nets routed again: [llength $rerouted] ([llength $low_trunks] of them clock trunks)"
+
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt -droute_end_iter 40
 
 # fill
