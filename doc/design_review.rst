@@ -896,3 +896,142 @@ arithmetic at 0.70 V, the choice of the nearest M9 strap and the centring of the
 new strap, the clearance of both segments from the clock trunks at x = 21.7 and
 28.0 um, the notch, the segment over the memory on M8 alone, and the metal-only
 goals.
+
+ECO 3 (release 1.4) mends the slot without carrier and the window of a shared
+reset in the channel input, and classes as a clock trunk every clock net that
+drives a clock buffer or inverter. The plan's section "ECO 3" and its trunk rule
+were reviewed by the same method against the requirements alone. Its fourteen
+findings are G-01 to G-14. Their status is from the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 25 21 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G-01
+     - A slot without carrier is still sent to the weight engine but holds no
+       half, so its weight rows could land in a half that an older or a newer
+       slot uses.
+     - high
+     - None in the RTL: a slot starts only on a half that is not held, so no
+       older slot uses it, and the engine takes bundles in order, so a newer
+       slot on the same half writes its rows after those of the slot without
+       carrier and reads only its own bundles.
+     - Bench cases A and B (a slot without carrier between two slots on the
+       same halves)
+     - passed in cases A and B (``make eco3-bench``, working tree of commit 04568c9); no assertion checks that the engine never writes a half in use
+   * - G-02
+     - The plan named no bench patch, so the sign-off bench could pass on the
+       RTL of release 1.3.
+     - high
+     - The bench patch ``eco/eco3_bench.patch`` carries cases A to D and case C
+       at power-up; on ECO 1's RTL each must fail.
+     - ``make eco3-bench-eco1-rtl``
+     - passed: on ECO 1's RTL exactly the five runs with a new case fail, each on its case (``make eco3-bench-eco1-rtl``, commit 90a7c5d)
+   * - G-03
+     - A net that drives only clock gates whose outputs are buffered again lies
+       above the last buffer level by one reading, but is classed a leaf.
+     - medium
+     - The class follows the definition that the rule's check was corrected to:
+       every clock net that drives a clock buffer or inverter, whatever else it
+       drives. A net into clock gates alone is the last level of its tree, since
+       each gate starts a tree of its own.
+     - ``scripts/check_rules.py``
+     - not changed, with the reason here
+   * - G-04
+     - "Short jogs into a pin" had no length.
+     - medium
+     - The plan gives the check's bound: the via stack and its pads within
+       0.5 um of the pin.
+     - ``scripts/check_rules.py``
+     - specified
+   * - G-05
+     - The frozen clock tree and "none removed" could conflict with rerouted
+       trunks and removed fill.
+     - medium
+     - The frozen clock tree is its cells, places and sinks, and fill is not
+       counted, as the plan now says.
+     - Sign-off ``frozen`` and ``goals``
+     - passed: sign-off ``frozen`` 6 of 6, and 32 cells added, none moved, removed or resized (working trees of commits 04568c9 and 2ee54c8)
+   * - G-06
+     - The targets allow no remedy for a timing miss, and the trial's figures
+       were not quoted.
+     - medium
+     - The plan quotes the trial (setup +3.6 ps, hold +10.1 ps, as ECO 2). A
+       miss would be mended in a new patch of the stage.
+     - Sign-off ``slack``, ``clocks``; ``scripts/check_clock.tcl``
+     - passed: sign-off ``slack`` 36 of 36, setup +10.8 ps and hold +9.7 ps at worst; core skew 56.8 ps and mean insertion 382.2 ps at SS (``make eco3-check-clock``, working tree of commit 2ee54c8)
+   * - G-07
+     - The ECO's legalization might not pad pin-dense cells.
+     - medium
+     - The stage sets the padding of rule 2 before each legalization, as the
+       plan now says.
+     - ``scripts/check_rules.py`` on the stage's layout
+     - passed in the stage: 22,778 pin-dense cells padded on its layout
+   * - G-08
+     - The ECO's own targets were not tied to a check.
+     - medium
+     - They are goals of ``ulrx_eco3``, and the SLVT share is checked on ECO 3's
+       layout.
+     - Sign-off ``goals``; ``make eco3-check-floorplan``
+     - missed in part: every goal met but ``nets_rerouted`` (95 of at most 90, listed in ``signoff/pending``); SLVT 9.9% of the instances
+   * - G-09
+     - The decompressor's empty-slot skip is no longer reached, so its lines and
+       mutants count against coverage and mutant bars.
+     - medium
+     - None while the bars hold: the skip stays, because removing it would be a
+       change beyond the fault.
+     - Sign-off ``coverage``, ``mutants``
+     - open: coverage passes, but the skip's mutant survives and the control-logic mutant score is 90.0% (95.0% before)
+   * - G-10
+     - The uncertain band of the shared-reset window had no size.
+     - medium
+     - The interface gives one core clock period on either side of each APB
+       edge.
+     - Bench cases C and D
+     - specified
+   * - G-11
+     - A short APB reset early in a long core reset now counts as shared, so
+       with the upstream blocks running on, bundles are framed wrongly until
+       the next core reset alone.
+     - medium
+     - None: this is the outcome that the interface gives for a reset of both
+       domains in mid-traffic, and the integration notes ask for the upstream
+       blocks to be reset too or for a core reset alone to follow.
+     - Integration notes, "Resets and bring-up"
+     - specified
+   * - G-12
+     - The shared-reset flag now accumulates, so it is unknown after power-up
+       until an APB reset sample arrives.
+     - low
+     - The interface's power-up order (rst_n still low at a core edge after the
+       APB domain's second edge with apb_presetn low) defines it.
+     - Four-state reset check on the patched RTL
+     - open: if rst_n rises before the synchronized APB reset reaches the core, the flag is unknown and the first slot may be taken either way; the interface states the order, and the four-state reset check passes although its own power-up breaks it, because it applies no set
+   * - G-13
+     - A change under a rare condition in an endpoint past the node budget is
+       found only by the proof after layout.
+     - low
+     - The 31 such endpoints of ECO 3 are listed in the patch's report; the
+       proof of the routed netlist against the patched RTL is the check.
+     - ``make eco3-equivalence``
+     - STATUS_G13
+   * - G-14
+     - IQ of a slot without carrier is now held until the next slot opens a
+       half, and then discarded.
+     - low
+     - The interface states that such a slot gives no LLRs; what becomes of
+       IQ sent for it is left to the rules of "Slot numbers".
+     - Bench cases A and B
+     - open: no case sends IQ for a slot without carrier
+
+The review worked through these parts and found no fault in them: the purpose
+of the fix for a slot without carrier, the accumulate-and-clear rule of the
+shared-reset flag, the count of the repairs, the register pairing by name, the
+timing targets, the build order of the four layouts, and the new trunk class as
+a tightening of the old one.

@@ -17,6 +17,51 @@ The figures in this document come from layout runs, and each table names its
 run. They change with every new layout of the block, while the rules and
 targets stay.
 
+Release 1.4
+-----------
+
+Release 1.4 is ECO 3 on the layout of release 1.3. For software nothing
+changes. At the ports, a slot whose configuration enables no carrier no longer
+holds back or discards the next slot's IQ, and the first slot after a core
+reset is taken whole exactly when the APB domain's reset reached the core
+during the core reset (Merapi-ULRX interface, sections "Slot numbers" and
+"Reset of one domain alone"). At power-up, ``rst_n`` must still be low at a
+core edge after the second ``apb_pclk`` edge with ``apb_presetn`` low, or the
+first slot may be taken up either way.
+
+For the chip, ports, pin shapes and order, outline, notch, reserved tracks,
+supply grid and scan chains are those of release 1.3. 32 gates join the block in
+the channel input, in former filler sites at x 27 to 32 um, y 134 to 173 um,
+and 84 nets are routed again, among them the three clock nets that drive clock
+buffers and clock gates together, now on M6 and M7 alone; the detailed router
+moves 11 more wires aside by a track or a layer. The rerouted clock nets move
+the clock arrival at some port registers by a few picoseconds, so the hold
+budgets at the ports of release 1.4 (``make eco3-port-hold``, working tree of
+commit 2ee54c8) differ from those of the table in section `Hold budgets`_ by up
+to 3 ps:
+
+================ ========= ============ ============ ============
+Ports            Direction SS           TT           FF
+================ ========= ============ ============ ============
+``s_iq_*``       input     -50.8 ps     -36.4 ps     -20.1 ps
+``s_iq_*``       output    +118.2 ps    +74.4 ps     +50.1 ps
+``s_ch_*``       input     -62.3 ps     -37.4 ps     -23.2 ps
+``s_ch_*``       output    +119.1 ps    +80.8 ps     +59.9 ps
+``m_llr_*``      input     -89.1 ps     -56.6 ps     -37.0 ps
+``m_llr_*``      output    +74.5 ps     +48.8 ps     +34.9 ps
+``apb_*``        input     -48.1 ps     -25.9 ps     -13.5 ps
+``apb_*``        output    +217.8 ps    +147.3 ps    +104.7 ps
+``scan_*``       input     -37.0 ps     -30.9 ps     -24.2 ps
+``scan_*``       output    +119.1 ps    +76.0 ps     +52.7 ps
+================ ========= ============ ============ ============
+
+The hand-off views of release 1.4 are those of ECO 3's layout (``make
+eco3-views`` writes them into ``build/eco3/views``), and ``make
+eco3-check-views`` held them against the layout in the same working tree: the
+Liberty arcs lie within 1.0 ps of routed timing at every corner, and the
+routed clock-to-output of ``apb_pslverr`` (rise) is release 1.2's at the
+typical and fast corners, 778.9 and 572.8 ps.
+
 Release 1.3
 -----------
 

@@ -32,6 +32,9 @@ route-9a    route     106,904   (no)     (no)     (no)     (no)      0     (not 
 route-9     eco, GDS  105,489   -16.2    -0.033   10.0     none      0     43,613       route-9
 eco1-1      ECO, GDS  105,869   (no)     (no)     (no)     (no)      0     43,614       eco-1
 eco2-1      ECO, GDS  105,869   (no)     (no)     (no)     (no)      0     43,614       eco-2
+eco3-t1     ECO       105,875   (no)     (no)     (no)     (no)      0     43,617       eco-3
+eco3-t2     ECO       105,875   (no)     (no)     (no)     (no)      0     43,617       eco-3
+eco3-1      ECO, GDS  105,875   (no)     (no)     (no)     (no)      0     43,617       eco-3
 =========== ========= ========= ======== ======== ======== ========= ===== ============ ============================
 
 Area is the design area that the layout program reports (cells, taps and
@@ -121,3 +124,12 @@ minutes at 8 threads with the patch search and the check of the new shapes). It
 adds supply metal only, so its synthesis and area columns are ECO 1's, no net is
 routed, and the DRC column is sign-off's routing check. On the extracted layout
 the stage's own timing report gives setup +3.63 ps and hold +10.10 ps, as ECO 1's.
+
+Eco3-t1 and eco3-t2 are trials of ECO 3's stage on ECO 2's final database
+with the patch's 32 gates, at their synthesized sizes and at the SLVT flavour
+and next drive; their extracted setup was -137.6 and -74.8 ps (record
+"ECO 3"). Eco3-1 is ``make eco3-final`` (about seven minutes at 8 threads after
+the synthesis of the patched copy and the gate patch), with the gates between
+their drivers and loads and their inputs on the nearest copies: 89 nets routed
+again, three of them clock trunks now on M6 and M7, and the stage's timing
+report gives setup +3.63 ps and hold +10.10 ps, as ECO 2's.

@@ -1,0 +1,185 @@
+ECO 3: slots without carrier, the shared-reset window and clock trunks
+======================================================================
+
+ECO 3 mends two faults of the channel input and holds every clock trunk to M6
+and M7, as 32 gates and the rerouting of 89 nets on the routed layout of ECO 2
+(plan, section "ECO 3"). The RTL of release 1.1 stays as it is; the change is
+``eco/eco3_rtl.patch`` and ``eco/eco3_bench.patch``, applied after ECO 1's patches
+to a copy under ``build/eco3/src``.
+
+Faults
+------
+
+A slot whose configuration enables no carrier held its half from its first
+channel beat, and the decompressor's empty-slot skip released it only once the
+slot's last bundle had left the weight engine. The next slot's IQ found the
+half older and open and was discarded: all of it (the stream then held until a
+core reset) or its first beats (wrong LLRs for the whole slot). The channel
+input now holds no half for such a slot and marks none last-sent.
+
+The flag that records an APB reset shared with a core reset was loaded from
+the synchronized APB reset at every edge of the core reset, so only the last
+edge counted, and it took in the APB reset after the core reset until a set was
+committed, so an APB reset during the reload counted too. The first slot after
+a core reset with an early APB reset was lost, and an APB reset during the
+reload misframed the output. The flag now accumulates over the edges of the
+core reset and is cleared outside it.
+
+Clock trunks
+------------
+
+The rule check called a clock net a trunk only if it reached no register, clock
+gate or memory. With the class corrected to every clock net that drives a clock
+buffer or inverter, whatever else it drives, the check fails on the layout of
+ECO 2 (``make eco3-trunks-eco2``, DEF 17f2b866)::
+
+    low trunk clknet_leaf_0_clk: 3 shapes, 2.6 um on M5
+    low trunk clknet_leaf_3_clk: 10 shapes, 3.5 um on M4, 6.1 um on M5
+    low trunk clknet_leaf_4_clk: 22 shapes, 1.7 um on M2, 5.9 um on M3, 6.8 um on M4, 0.6 um on M5
+    FAIL  clock trunks on M6 and M7: 394 routed trunk nets, 24038 shapes below M6 at their pins,
+          35 shapes below M6 elsewhere on 3 nets, 1.7 um on M2, 5.9 um on M3, 10.3 um on M4, 9.3 um on M5
+
+Each of the three drives clock buffers and one to six clock gates that the tree
+builder raised a level. Route-9 and ECO 1 read the same.
+
+Gate patch
+----------
+
+The patched copy synthesizes to 105,875 cells (ECO 1's: 105,869).
+``eco/gate_patch.py`` compares it with ECO 2's routed netlist
+(``build/eco3/gate_patch.txt``): 4,465 endpoints lie behind the channel input,
+8 change (``half_held``, ``last_sent`` and ``mode``, two bits each,
+``oldest_half`` and ``reset_together``), and 31 endpoints too large for decision
+diagrams within 200,000 nodes rest on 16,384 random words and on the proof. Six
+joins and the whole logic of ``oldest_half`` and ``reset_together`` give 32 gates
+and no flop. ``reset_together`` loses its enable, and its new register keeps the
+routed name.
+
+Decision diagrams of the whole region, as ECO 1's ``eco/difference.py`` builds
+them, passed 4,000,000 nodes after 8 minutes. Random words alone found no change
+in ECO 1's region, whose change needs a CTRL address decode, so both are used.
+
+Trials of the stage
+-------------------
+
+Each trial ran the stage with the patch on ECO 2's database; timing is the
+flow's, extracted, at the slow corner.
+
+=============================================== ============ ============ ===========
+Trial                                            Setup (ps)   TNS (ps)     Hold (ps)
+=============================================== ============ ============ ===========
+Gates at the centre of all their pins, as built  -137.6       -591.7       +10.1
+SLVT at the next drive                           -74.8        -312.4       +10.1
+Drivers and loads, nearest copies of inputs      +3.6         0            +10.1
+=============================================== ============ ============ ===========
+
+In the second trial the paths that failed without passing a new gate (to
+``s_iq_tready``, -40.4 ps) ran through an INVx2 copy of the core reset whose
+net now reached a new gate 30 um away (221 ps of slew), and the worst path
+(``mode[1]``, -74.8 ps) through a join placed away from the net it joins. The
+third trial places each gate between the drivers of its inputs and the loads
+of its output, a join between the driver and loads of its net, and moves 11
+inputs to the nearest buffered copy of their signal. A timing repair with every
+start cell held read 817 failing endpoints on placement estimates and was not
+used.
+
+The stage
+---------
+
+``make eco3-final THREADS=8`` on the rebuilt ECO 2 layout first gave the third
+trial's layout again (DEF 3665c058...): 32 gates, 89 nets routed again (3 of
+them the trunks, held to M6 and M7), 0 router violations, setup +3.63 ps and
+hold +10.10 ps in the flow's report, and the rule check passed.
+
+The whole sign-off of ``ulrx_eco3`` on that layout (``signoff run
+signoff/ulrx_eco3.toml -j 8``, working tree of commit 04568c9, 58 minutes)
+passed 28 checks and failed two::
+
+    FAIL  goals        7 of 8 items passed
+            fail nets_rerouted: 98 (at most 90)
+    ERROR record       runs/signoff.csv has no row for ulrx_eco3
+    SIGNOFF FAIL ulrx_eco3 (not signed off): 28 passed; failed: goals, record
+
+Frozen (6 of 6), equivalence, LVS, DRC (0 violations, 83,824 markers in rules
+that stock blocks break too), routing, bench (16 of 16), coverage, mutants
+(96.7%, 90.0% in control logic), rtl, gatesim (24 of 24) and the drop (VDD
+1.458%, as ECO 2) passed; setup +10.8 / +103.6 / +141.2 ps and hold +25.9 /
++16.8 / +9.7 ps at SS / TT / FF, shift setup +180.2 ps at SS, port skew
+18.9 ps, power 184.1 mW.
+
+Nets routed again
+-----------------
+
+The goal of at most 90 nets was set from the stage's own list (89 in the
+trial). Sign-off counts every net whose wires differ from the start layout, and
+a comparison of the two DEFs net by net gives the same count. Three attempts:
+
+========================================================== ============ ==========
+Attempt                                                    Stage's list Sign-off
+========================================================== ============ ==========
+Every net that a gate read or whose loads moved destroyed  89           98
+Only the nets of the new cells and moved loads (a net that 84           95
+a gate read only before its input moved keeps its wire)
+The same, every other net held with setDoNotTouch          84           95
+========================================================== ============ ==========
+
+The eleven nets beyond the stage's list are neighbours that the detailed router
+moves aside to make way, by one track or to another layer (for example
+``u_weight_engine._07313_``, from M4 to M2 and M3 over 8 um); the router moves
+such wires whatever the net's flag, and the third attempt gave the second's
+layout byte for byte. The miss is listed in ``signoff/pending``
+(``ulrx_eco3:goals:nets_rerouted``), and the second attempt's layout (DEF
+a4d12876...) is the one that make builds.
+
+Checks of the layout
+--------------------
+
+On the layout of the second attempt (working tree of commit 2ee54c8):
+
+- Rule check: passes, 394 routed trunk nets with no shape below M6 away from
+  their pins, 22,778 pin-dense cells padded.
+- Floorplan and scan: passes; 16 chains of 19,469 flops; SLVT 9.9% of 128,091
+  instances.
+- Views: ``make eco3-check-views`` passes, Liberty arcs within 1.0 ps of routed
+  timing at every corner.
+- Port hold budgets (``make eco3-port-hold``): within 3 ps of route-9's at every
+  port group, mode and corner (integration notes, "Release 1.4").
+
+Tests
+-----
+
+``make eco3-bench``: all 13 runs pass on the patched copy. ``make
+eco3-bench-eco1-rtl``: exactly the five runs that carry a new case fail on ECO
+1's RTL, each on its case::
+
+    cfgchange   FAIL  BENCH FAIL cfgchange: case empty_qpsk: IQ beat 66 of case slot 2 accepted before the last channel beat of its slot
+    mods        FAIL  BENCH FAIL mods: case empty_64qam: IQ beat 258 of case slot 2 accepted before the last channel beat of its slot
+    core_reset  FAIL  BENCH FAIL core_reset: case reset_both: LLR beat 0 (case slot 0, beat 0 of its symbol) mismatch
+    core_stall  FAIL  BENCH FAIL core_stall: case powerup_apb_first: LLR beat 0 (case slot 0, beat 0 of its symbol) mismatch
+    apb_reset   FAIL  BENCH FAIL apb_reset: case reset_reload: IQ beat 101 of case slot 0 accepted after core reset 1 while no half is open
+
+``make eco3-bench-weak``: each of the four weaker copies of the RTL patch fails
+every run it names (``empty_slot_last_sent``: cfgchange, mods;
+``reset_last_edge``: core_reset, core_stall; ``reset_not_restarted``:
+core_reset, core_stall, apb_reset; ``reset_until_commit``: apb_reset).
+
+Not run or not met
+------------------
+
+- The reference model does not reproduce the first LLR beats that the fault
+  report gave for cases B and D (f4eefd02f80312f9, 0404050502fc0208), whose
+  traffic is not known; seeds 0 to 2,000 of the generator were tried. The cases
+  check their own traffic against the model, and the tuser of case D's first
+  beat after the resets (0x080) matches.
+- Case B's window on ECO 1's RTL is about 80 cycles by construction; case A's
+  covers all of the next slot's IQ.
+- In case D every reload committed before the APB reset, so a reload that the
+  APB reset cancels is not exercised.
+- The shared-reset flag is unknown at power-up until the synchronized APB reset
+  reaches the core; the four-state reset check passes although its own
+  power-up breaks the interface's order, because it applies no set.
+- The control-logic mutant score fell from 95.0% to 90.0%. The new survivor
+  holds ``!any_enabled`` at 0 in the decompressor's ``skip_empty``
+  (``ulrx_decompress.sv`` line 225): the empty-slot skip is no longer reached
+  once a slot without carrier holds no half, so no input can catch it. The other
+  two survivors are release 1.0's (record "Surviving mutants").

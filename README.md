@@ -9,15 +9,34 @@ SINR-scaled max-log LLRs (QPSK to 256QAM) to the LDPC decoder. It is one flat
 level, `ulrx`, in ASAP7 at 1.4 GHz, with 24 SRAM macros and an L-shaped
 outline around the accelerator's SRS and PRACH block.
 
-![Routed layout of release 1.2: route-9 with the ten gates of ECO 1](doc/layout.png)
+![Routed layout of release 1.4: ECO 3 on the layout of release 1.3](doc/layout.png)
 
-The picture is drawn from the routed DEF of ECO 1's layout by
-`scripts/layout_picture.py` (`make eco-image`): standard cells coloured by unit,
-every memory outlined and named, I/O pins as ticks on their edges, fill left
-out. It differs from route-9's picture (`make image`) in 20 of its 410,400
-pixels, where the ten gates stand, since ECO 1 moves nothing. ECO 2 adds only
-supply metal, which the picture does not draw, and its picture (`make
-eco2-image`) is the same file byte for byte.
+The picture is drawn from the routed DEF of ECO 3's layout by
+`scripts/layout_picture.py` (`make eco3-image`): standard cells coloured by
+unit, every memory outlined and named, I/O pins as ticks on their edges, fill
+left out. It differs from release 1.3's picture in 59 of its 410,400 pixels,
+where ECO 3's 32 gates stand in the channel input, since no start cell moves.
+
+**Release 1.4 is built and passes the project's checks, but is not yet signed
+off.** Release 1.4 is ECO 3 on the routed layout of release 1.3 (ECO 2), with
+the RTL of release 1.1 unchanged and the change carried by patches in `eco/`
+(plan section "ECO 3", record `runs/eco-3.rst`):
+
+- a slot whose configuration enables no carrier no longer keeps its half open,
+  which lost or corrupted the next slot's IQ;
+- an APB reset counts as shared with a core reset when the core sees it at any
+  edge of the core reset and at none after it, which lost the first slot or
+  misframed the output;
+- every clock net that drives a clock buffer or inverter is a clock trunk,
+  whatever else it drives, in the rule check and in the stage, and the three
+  such nets that had 27 um of wire on M2 to M5 are routed again on M6 and M7.
+
+The new bench cases fail on ECO 1's RTL and pass on the patched copy, the rule
+check with the corrected trunk class fails on release 1.3's layout and passes on
+ECO 3's, and ECO 3's goal of at most 90 nets routed again is missed: sign-off
+counts 95, because the detailed router moves 11 neighbouring wires aside
+(`signoff/pending`). The record and release runs of release 1.4, which replace
+those of release 1.3, are open.
 
 **Release 1.2 is signed off in its release run.** Release 1.2 is ECO 1 on the
 routed layout of release 1.1 (route-9): a write to CTRL is refused while SYMBOLS
@@ -33,20 +52,12 @@ passed on the ECO's layout. The record run before it (`--record`, in a fresh
 clone of commit `23a73c7`) had given the same figures. `signoff/pending` is
 empty.
 
-**Release 1.3 is built and passes every sign-off check but `record` in a
-working-tree run; its record and release runs are open.** Release 1.3 is ECO 2
-on the routed layout of release 1.2: the block now keeps its static drop to
-2.0% per rail, leaving the chip's grid 1.0%, and release 1.2's VDD hot spot
-(2.62%) is mended by a VDD M8 strap at half the mesh's pitch in its gap, in two
-segments between clock trunks, with two V8 arrays and 16 via stacks on sites
-clear of every signal wire (plan section "Power grid", record
-`runs/eco-2.rst`). No cell or signal wire changes. The whole sign-off of
-`ulrx_eco2` in the working tree of commit `2f1e68d` passed 29 checks, with VDD
-at 1.46% and VSS at 1.30%, every goal met and every slack equal to ECO 1's; its
-`record` check fails until the record run writes its row into
-`runs/signoff.csv`. The project's checks on ECO 2's layout passed in the same
-working tree. The targets table below stays release 1.2's until the release run
-of release 1.3.
+Release 1.3 is ECO 2 on the routed layout of release 1.2: the block keeps its
+static drop to 2.0% per rail, and release 1.2's VDD hot spot (2.62%) is mended
+by a VDD M8 strap at half the mesh's pitch (plan section "Power grid", record
+`runs/eco-2.rst`). Its whole sign-off in the working tree of commit `2f1e68d`
+passed every check but `record`, with VDD at 1.46% and VSS at 1.30%; its record
+and release runs were not run, and those of release 1.4 take their place.
 
 ## Targets and results
 
@@ -80,7 +91,7 @@ specification's uncertainty.
 | Starting utilization | 58% of the L | 58.0% | `scripts/check_floorplan.py` |
 | Outline | 84,707 um2 bounding box | 84,706 um2 (229.50 x 369.09 um), unchanged | sign-off `goals` |
 | Scan | 16 chains | 15 core chains of 1,265 or 1,266 flops, 1 APB chain of 485; every chain shifts | `scripts/check_floorplan.py`, `make eco-scan-shift` |
-| Rules | trunks on M6/M7, pin-dense cells padded, reserved tracks and notch clear | met: 391 trunk nets, 22,768 pin-dense cells all padded, no shape on a reserved line or in the notch | `scripts/check_rules.py` |
+| Rules | trunks on M6/M7, pin-dense cells padded, reserved tracks and notch clear | missed on this layout once every clock net that drives a clock buffer or inverter counts as a trunk: 3 of 394 trunk nets have 35 shapes (27.2 um) below M6; met on ECO 3's layout (working tree of `2ee54c8`); 22,768 pin-dense cells all padded, no shape on a reserved line or in the notch | `scripts/check_rules.py` |
 | Router violations, DRC | 0 | 0; sign-off DRC 0 (83,683 markers in rules that stock blocks break too, not judged) | router, sign-off `drc` |
 | LVS, equivalence, gate-level simulation | pass | pass: LVS, 19,469 registers proved equal to the patched synthesis, every bench run on both netlists from four starts | sign-off `lvs`, `equiv`, `gatesim` |
 | Equivalence of the routed ECO netlist to the patched RTL | proved, unknowns as values | proved, exit 0 | `make eco-equivalence` |
@@ -133,13 +144,34 @@ edges run) and D-08 (the wrapping map sum run) are closed by ECO 1.
 
 Open:
 
-- Release 1.3 (ECO 2) is not yet signed off: its record run and release run,
+- Release 1.4 (ECO 3) is not yet signed off. Its record run and release run,
   `make signoff` with `--record` and then `--release` in fresh clones, which
-  build and sign off `ulrx`, `ulrx_eco1` and `ulrx_eco2` and run the project's
-  checks on ECO 2's layout, have not been run. Until the record run writes the
-  row of `ulrx_eco2` into `runs/signoff.csv`, sign-off's `record` check fails
-  for it. Release 1.2 and route-9 drop 2.62% on VDD, which meets the 3% limit
-  but not the block's new share of 2.0%.
+  build and sign off `ulrx`, `ulrx_eco1`, `ulrx_eco2` and `ulrx_eco3` and run
+  the project's checks on ECO 3's layout, have not been run; they replace the
+  runs of release 1.3, which were not run either. Until the record run writes
+  the rows of `ulrx_eco2` and `ulrx_eco3` into `runs/signoff.csv`, sign-off's
+  `record` check fails for them. Releases 1.2 and 1.3 miss the trunk rule with
+  the corrected class (3 nets, 27.2 um below M6), and release 1.2 drops 2.62%
+  on VDD, over the block's share of 2.0%.
+- ECO 3's goal of at most 90 nets routed again is missed with 95, listed in
+  `signoff/pending`: the goal came from the stage's own list (84 nets), and
+  the detailed router moves 11 neighbouring wires aside by a track or a layer,
+  which sign-off counts. Three attempts gave 98, 95 and 95 (record
+  `runs/eco-3.rst`).
+- After ECO 3 the shared-reset flag is unknown at power-up until the core has
+  seen the synchronized APB reset, so `rst_n` must still be sampled low at a
+  core edge after the APB domain's second edge with `apb_presetn` low, as the
+  interface states; otherwise the first slot may be taken up either way. The
+  four-state reset check passes although its own power-up breaks that order,
+  because it applies no set.
+- The decompressor's empty-slot skip is no longer reached after ECO 3 and stays
+  in the RTL; no assertion checks that the weight engine never writes a half in
+  use (review finding G-01), and no bench case sends IQ for a slot without
+  carrier (G-14).
+- The reference model does not reproduce the two first LLR beats that the
+  report of the slot-without-carrier and reload faults gave (f4eefd02f80312f9
+  and 0404050502fc0208), whose traffic is not known; the new cases check their
+  own traffic against the model, and the tuser of the reload case matches.
 - Sign-off's drop analysis joins each M5 strap's rail vias and its via stacks,
   which stand 4 nm apart, only inside each crossing with an M8 strap and at the
   north end of each stretch, so the stretch north of a crossing is fed from one
@@ -149,7 +181,10 @@ Open:
   flight for 64 cycles or more with `m_llr_tready` high throughout would be
   checked modulo 64.
 - Two mutants survive on release 1.1's RTL; both change no output for any input
-  (record `runs/mutants-survivors.rst`), so no test can catch them.
+  (record `runs/mutants-survivors.rst`), so no test can catch them. ECO 3 adds a
+  third in the decompressor's empty-slot skip, which is no longer reached, so
+  the control-logic score of `ulrx_eco3` is 90.0% against 95.0% (record
+  `runs/eco-3.rst`).
 - The weight engine is 54,139 cells against the plan's 35,000, so the design is
   105,465 cells against about 85,000.
 - Core skew at SS is 51.0 ps, within 60 ps.
@@ -181,23 +216,32 @@ netlist against the patched RTL, and the ECO stage on a moved start cell and on
 a gate at the hot spot (which must stop it), and for ECO 2 the patch search, the
 stage with the check of its new shapes, the stage on a via stack moved onto a
 reserved M6 line and on one added over a signal wire (which must stop it or fail
-the check), and sign-off's frozen check of ECO 2's layout. The rest of ECO 2's
-sign-off and its project checks are left to `make signoff`. The last line
-counts the steps that passed and failed. Run through `.ci/run` with HOME unset
-in a clean clone of commit `9b70d86`, it passed 24 steps and failed none in 23
-minutes 19 seconds, and rebuilt route-9, ECO 1 and ECO 2 to the DEF digests of
-the working-tree runs (913a050c..., 878afdba... and 17f2b866...).
+the check), and sign-off's frozen check of ECO 2's layout, and for ECO 3 the
+patched copy, sign-off's function checks of `ulrx_eco3`, every bench run on the
+patched copy, the five new cases on ECO 1's RTL (each must fail), the four
+weaker copies of the RTL patch in `eco/weak3/` (each must fail its runs), the
+model and reset checks, the rule check on ECO 2's layout (which must fail and
+lists the low trunks), the gate patch and its run on a netlist without the
+change (which must find nothing), the stage and its runs on a moved start cell
+and on a trunk left off the list (which must stop it or fail the rule check),
+the proof of the routed netlist against the patched RTL, the rule check, report
+and gate of ECO 3's layout, and sign-off's frozen check of it. The rule check no
+longer runs on route-9's layout, which the corrected trunk class fails. The
+rest of the sign-off of ECO 2 and ECO 3 and their other project checks are left
+to `make signoff`. The last line counts the steps that passed and failed.
+The CI run of the commits of release 1.4 is recorded in the closing section
+of this README once it has been run.
 
-`make signoff` builds the frozen layout, ECO 1's and ECO 2's from a clean
-checkout to GDS, runs the whole sign-off command on `ulrx`, `ulrx_eco1` and
-`ulrx_eco2` one after the other (`SIGNOFF_ARGS` passes options such as
-`--record`, `SIGNOFF_JOBS` the checks at a time, 8 by default), and then every
-project check on ECO 2's layout: floorplan and scan, rules, clock, reset, scan
-shift, equivalence, and the views with their check. It fails if any of them
-fails. ECO 2 keeps ECO 1's netlist and cells, so ECO 1's own checks are those
-of release 1.2's release run. The release run of release 1.2 took 3 hours 18
-minutes for two configurations; the third adds about an hour (59 minutes in the
-working-tree run), so each whole run is started at the start of a session.
+`make signoff` builds the frozen layout and those of ECO 1, ECO 2 and ECO 3
+from a clean checkout to GDS, runs the whole sign-off command on `ulrx`,
+`ulrx_eco1`, `ulrx_eco2` and `ulrx_eco3` one after the other (`SIGNOFF_ARGS`
+passes options such as `--record`, `SIGNOFF_JOBS` the checks at a time, 8 by
+default), and then every project check on ECO 3's layout: floorplan and scan,
+rules, clock, reset, scan shift, equivalence, and the views with their check. It
+fails if any of them fails. The release run of release 1.2 took 3 hours 18
+minutes for two configurations, and each ECO configuration adds about an hour
+(59 minutes for `ulrx_eco2` and 60 for `ulrx_eco3` in working-tree runs), so
+each whole run is started at the start of a session.
 
 `make eco-views` writes the hand-off views of release 1.2, those of the ECO's
 layout, into `build/eco1/views`: the GDS merged with the macros, the netlist
@@ -223,7 +267,14 @@ moved, and with a gate on the VDD hot spot); for ECO 2 `eco2-patch`,
 `eco2-check-views`, `eco2-port-hold`, `eco2-report` and `eco2-gate`, the project
 checks `eco2-check-floorplan`, `eco2-check-rules`, `eco2-check-clock`,
 `eco2-scan-shift` and `eco2-equivalence`, and `eco2-ir` (the drop analysis of
-ECO 1's and ECO 2's layouts with a sign-off power table, and the drop picture).
+ECO 1's and ECO 2's layouts with a sign-off power table, and the drop picture); for ECO 3 `eco3-src`,
+`eco3-synth`, `eco3-patch`, `eco3-layout`, `eco3-final`, `eco3-bench`,
+`eco3-bench-sim4`, `eco3-image`, `eco3-views`, `eco3-check-views`,
+`eco3-port-hold`, `eco3-report` and `eco3-gate`, the project checks
+`eco3-check-floorplan`, `eco3-check-rules`, `eco3-check-clock`,
+`eco3-scan-shift`, `eco3-xcheck` and `eco3-equivalence`, and the failing runs
+`eco3-bench-eco1-rtl`, `eco3-bench-weak`, `eco3-trunks-eco2`, `eco3-patch-bad`
+and `eco3-layout-bad`.
 
 The project needs the machine's `signoff` command for sign-off, and the
 synthesis, layout, simulation and equivalence programs listed in
@@ -242,7 +293,7 @@ KLayout, Python 3 with NumPy and Pillow, Tcl and GNU make do the rest.
 | `constraints/` | SDC by mode |
 | `flow/` | Layout flow, one script per stage, and the views |
 | `scripts/` | Project checks and the layout picture |
-| `signoff/` | Sign-off configurations of `ulrx`, `ulrx_eco1` and `ulrx_eco2`, locked limits, pending list |
-| `eco/` | ECO 1: RTL and bench patches, the patch search, the layout stage, its make rules and design file; ECO 2: the drop spots, the grid patch search, the layout stage and the check of its new shapes, their failing inputs, make rules and the drop picture |
+| `signoff/` | Sign-off configurations of `ulrx`, `ulrx_eco1`, `ulrx_eco2` and `ulrx_eco3`, locked limits, pending list |
+| `eco/` | ECO 1: RTL and bench patches, the patch search, the layout stage, its make rules and design file; ECO 2: the drop spots, the grid patch search, the layout stage and the check of its new shapes, their failing inputs, make rules and the drop picture; ECO 3: RTL and bench patches, weaker copies of the RTL patch, the gate patch search, the layout stage, make rules and design file |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `tools/` | Everything specific to the synthesis, layout, simulation and equivalence programs |
