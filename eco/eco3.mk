@@ -175,9 +175,18 @@ eco3-scan-shift: $(ECO3_RESULTS)/6_final.odb
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO3_RESULTS)/6_final.v SCAN_DIR=$(ECO3)/scan
 
 # the routed ECO 3 netlist against the patched RTL, guided by the stages of its synthesis
+# A register whose inferred kind changed keeps its routed name in the layout (gate_patch.txt lists it),
+# so a copy of the netlist takes the synthesized name, which the stages know. Under the routed name
+# the proof found no answer within its 15 minutes.
 eco3-equivalence: $(ECO3_RESULTS)/6_final.odb $(ECO3)/synth/ulrx.v
+	mkdir -p $(ECO3)/equivalence-netlist
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  pairs = re.findall(r"^register (\S+) of the new netlist is the routed (\S+)$$", open(sys.argv[2]).read(), re.M); \
+	  [text := text.replace(routed + " ", synthesized + " ") for synthesized, routed in pairs]; \
+	  open(sys.argv[3], "w").write(text); print(len(pairs), "registers renamed")' \
+	  $(ECO3_RESULTS)/6_final.v $(ECO3)/gate_patch.txt $(ECO3)/equivalence-netlist/6_final.v
 	$(MAKE) equivalence-of RTL_FILES="$(ECO3_RTL_FILES)" EQUIVALENCE_DIR=$(ECO3)/equivalence \
-	  EQUIVALENCE_NETLIST=$(ECO3_RESULTS)/6_final.v EQUIVALENCE_STAGES=$(ECO3)/synth/stages
+	  EQUIVALENCE_NETLIST=$(ECO3)/equivalence-netlist/6_final.v EQUIVALENCE_STAGES=$(ECO3)/synth/stages
 
 eco3-views: $(ECO3_RESULTS)/6_final.gds
 	$(MAKE) views-of RESULTS=$(ECO3_RESULTS) REPORTS=$(ECO3_REPORTS) LOGS=$(ECO3_LOGS) VIEWS=$(ECO3)/views

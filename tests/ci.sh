@@ -114,7 +114,8 @@ eco_rounds() {
     make -j 3 eco-final eco-report eco-gate eco-equivalence eco-layout-bad eco2-layout eco2-layout-bad THREADS=4 &&
     signoff_step signoff/ulrx_eco2.toml --only frozen -j 4 --out build/signoff/eco2_frozen &&
     make -j 3 eco3-final eco3-trunks-eco2 eco3-patch-bad eco3-layout-bad THREADS=4 &&
-    make -j 2 eco3-equivalence eco3-check-rules eco3-report eco3-gate THREADS=4 &&
+    make -j 2 eco3-check-rules eco3-report eco3-gate THREADS=4 &&
+    gated eco3_equivalence make eco3-equivalence THREADS=4 &&
     signoff_step signoff/ulrx_eco3.toml --only frozen -j 4 --out build/signoff/eco3_frozen
 }
 background eco_round eco_rounds
