@@ -1020,7 +1020,7 @@ findings are G-01 to G-14. Their status is from the runs named.
      - The 31 such endpoints of ECO 3 are listed in the patch's report; the
        proof of the routed netlist against the patched RTL is the check.
      - ``make eco3-equivalence``
-     - STATUS_G13
+     - passed: ``make eco3-equivalence`` EQUIVALENT, exit 0 (working tree of commit 6ad847f); under the routed name of the register whose inferred kind changed, the proof had run out of its 15 minutes
    * - G-14
      - IQ of a slot without carrier is now held until the next slot opens a
        half, and then discarded.

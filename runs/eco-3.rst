@@ -131,6 +131,45 @@ layout byte for byte. The miss is listed in ``signoff/pending``
 (``ulrx_eco3:goals:nets_rerouted``), and the second attempt's layout (DEF
 a4d12876...) is the one that make builds.
 
+Sign-off of the second attempt
+------------------------------
+
+A sign-off run of the checks that the layout moves (``signoff run
+signoff/ulrx_eco3.toml -j 6 --only frozen,goals,slack,routing,ir,equiv,power,clocks``,
+working tree of commit 2ee54c8, 31 minutes) passed frozen, equiv, slack,
+routing, power, ir and clocks; goals failed on ``nets_rerouted`` (95, listed as
+open) and on two figures that the checks left out of the run measure::
+
+    fail nets_rerouted: 95 (at most 90) [open: ...]
+    SIGNOFF FAIL ulrx_eco3 (not signed off): 7 passed; failed: goals
+
+=============================== =============================== ===============================
+Figure                          ECO 2 (working-tree run)        ECO 3, second attempt
+=============================== =============================== ===============================
+Setup, func, SS / TT / FF       +10.8 / +103.3 / +141.4 ps      +10.8 / +103.6 / +141.2 ps
+Hold, func, SS / TT / FF        +25.8 / +16.8 / +9.7 ps         +25.8 / +16.8 / +9.7 ps
+Setup, shift, SS / TT / FF      +178.4 / +326.1 / +409.7 ps     +180.1 / +326.0 / +410.0 ps
+Port skew                       16.9 ps                         18.9 ps
+Static drop, VDD                1.458%                          1.458%
+Power, TT                       184.1 mW                        184.1 mW
+Cells added, moved, removed     0, 0, 0                         32, 0, 0 (none resized)
+Nets routed again               1 (VDD)                         95
+=============================== =============================== ===============================
+
+The whole sign-off of this layout, with the record and release runs, is left
+to ``make signoff`` in fresh clones.
+
+Proof of the routed netlist
+---------------------------
+
+``make eco3-equivalence`` first ran out of its 15-minute budget (INCONCLUSIVE,
+exit 2, working tree of commit 8571997): the routed netlist keeps the name
+``u_channel_in.reset_together$_DFFE_PP_``, while the synthesis stages that guide
+the proof know the register as ``reset_together$_DFF_P_``, since it lost its
+enable. With the synthesized name given to a copy of the netlist (the gate
+patch's report lists the pair), the proof ended EQUIVALENT, exit 0, in about two
+minutes (working tree of commit 6ad847f).
+
 Checks of the layout
 --------------------
 
@@ -144,6 +183,12 @@ On the layout of the second attempt (working tree of commit 2ee54c8):
   timing at every corner.
 - Port hold budgets (``make eco3-port-hold``): within 3 ps of route-9's at every
   port group, mode and corner (integration notes, "Release 1.4").
+- Clock (``make eco3-check-clock``): mean insertion 382.2 ps at SS, skew 56.8,
+  38.3 and 30.6 ps at SS, TT and FF (ECO 2: 381.5 ps, 51.0, 34.2 and 27.8 ps),
+  with the three trunks routed again on M6 and M7.
+- Scan shift of all 16 chains and the four-state reset check (4,039 output
+  checks): pass. Flow report and gate: setup +3.6 ps, hold +10.1 ps, every item
+  passes.
 
 Tests
 -----

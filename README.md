@@ -33,7 +33,12 @@ the RTL of release 1.1 unchanged and the change carried by patches in `eco/`
 
 The new bench cases fail on ECO 1's RTL and pass on the patched copy, the rule
 check with the corrected trunk class fails on release 1.3's layout and passes on
-ECO 3's, and ECO 3's goal of at most 90 nets routed again is missed: sign-off
+ECO 3's, and the routed netlist is proved equal to the patched RTL. A sign-off
+run of the checks that the layout moves (frozen, equiv, slack, routing, power,
+ir, clocks; working tree of commit `2ee54c8`) passed them all with setup
++10.8 ps and hold +9.7 ps at worst, port skew 18.9 ps and VDD drop 1.46%, and
+the project's checks on the layout pass (core skew 56.8 ps and insertion
+382.2 ps at SS). ECO 3's goal of at most 90 nets routed again is missed: sign-off
 counts 95, because the detailed router moves 11 neighbouring wires aside
 (`signoff/pending`). The record and release runs of release 1.4, which replace
 those of release 1.3, are open.
