@@ -132,8 +132,10 @@ $(ECO3_RESULTS)/6_final.odb: $(ECO3)/gate_patch.tcl $(ECO3)/low_trunks.txt $(ECO
 	grep -E '^(pass|FAIL)' $(ECO3_REPORTS)/rules.txt
 
 # the stage's own checks on bad inputs: a patch copy that moves one start cell after legalization
-# (eco/bad_moved.tcl), which the stage must refuse, and a trunk list without its first net, whose wire
-# then stays below M6 and fails the rule check of the layout that the stage saves
+# (eco/bad_moved.tcl), which the stage must refuse, and one that leaves the first low trunk out of the
+# list and out of the nets held to M6 and M7 (eco/bad_trunk.tcl), whose wire then stays below M6 and
+# fails the rule check of the layout that the stage saves; the router holds every trunk to its layers,
+# so leaving a net off the list alone changes nothing
 ECO3_BAD := $(ECO3)/layout-bad
 eco3-layout-bad: $(ECO3)/gate_patch.tcl $(ECO3)/low_trunks.txt $(ECO2_RESULTS)/6_final.odb
 	for case in moved:'start cells moved' trunk:'FAIL  clock trunks on M6 and M7'; do \
@@ -142,7 +144,8 @@ eco3-layout-bad: $(ECO3)/gate_patch.tcl $(ECO3)/low_trunks.txt $(ECO2_RESULTS)/6
 	  cp $(ECO2_RESULTS)/6_final.odb $$dir/results/0_start.odb; \
 	  cp $(ECO3)/gate_patch.tcl $$dir/patch.tcl; cp $(ECO3)/low_trunks.txt $$dir/low_trunks.txt; \
 	  if [ $$name = moved ]; then cat eco/bad_moved.tcl >> $$dir/patch.tcl; \
-	  else tail -n +2 $(ECO3)/low_trunks.txt > $$dir/low_trunks.txt; echo "eco-bad: $$(head -n 1 $(ECO3)/low_trunks.txt) left off the trunk list" >> $$dir/log.txt; fi; \
+	  else cat eco/bad_trunk.tcl >> $$dir/patch.tcl; tail -n +2 $(ECO3)/low_trunks.txt > $$dir/low_trunks.txt; \
+	    cp $(ECO3)/low_trunks.txt $$dir/low_trunks.txt.all; fi; \
 	  status=0; $(ECO3_FLOW_ENV) RESULTS_DIR=$$dir/results REPORTS_DIR=$$dir/reports ECO_PATCH=$$dir/patch.tcl \
 	    LOW_TRUNKS=$$dir/low_trunks.txt FLOW_STAGE=eco3 FLOW_INPUT=0_start $(call LAYOUT,eco/eco3.tcl) >> $$dir/log.txt 2>&1 || status=1; \
 	  if [ -f $$dir/results/6_final.def ]; then \
