@@ -208,6 +208,17 @@ every run it names (``empty_slot_last_sent``: cfgchange, mods;
 ``reset_last_edge``: core_reset, core_stall; ``reset_not_restarted``:
 core_reset, core_stall, apb_reset; ``reset_until_commit``: apb_reset).
 
+CI
+--
+
+``.ci/run`` with HOME unset in a clean clone of commit 6ad847f passed 25 steps
+and failed the ECO round: the stage's failing run with one trunk left off its
+list passed the rule check, since the router holds every trunk to M6 and M7 and
+routes a held net's low wire again (an empty list gave the same). From commit
+8211265 the failing run also takes the net out of the held nets, and the rule
+check then fails on its 3 shapes below M6 (2.6 um on M5). The clean build
+repeated the DEF of ECO 3 (a4d12876...) at 4 threads.
+
 Not run or not met
 ------------------
 

@@ -234,8 +234,16 @@ and gate of ECO 3's layout, and sign-off's frozen check of it. The rule check no
 longer runs on route-9's layout, which the corrected trunk class fails. The
 rest of the sign-off of ECO 2 and ECO 3 and their other project checks are left
 to `make signoff`. The last line counts the steps that passed and failed.
-The CI run of the commits of release 1.4 is recorded in the closing section
-of this README once it has been run.
+Run through `.ci/run` with HOME unset in a clean clone of commit `6ad847f`, it
+passed 25 steps and failed one in about 51 minutes (32 of them in ECO 3's
+tests): in the ECO round the stage's failing run on a trunk passed, because the
+router holds every trunk to M6 and M7 whether or not the stage lists it. Commit
+`8211265` also takes that net out of the held nets; `make eco3-layout-bad` then
+passed, and the steps of the round after it (ECO 3's rule check, report, gate,
+proof and frozen check) passed in the same clone's build. The clean build
+repeated the DEF digests of route-9, ECO 1, ECO 2 and ECO 3 (913a050c...,
+878afdba..., 17f2b866... and a4d12876...). The whole CI has not been run again
+after `8211265`.
 
 `make signoff` builds the frozen layout and those of ECO 1, ECO 2 and ECO 3
 from a clean checkout to GDS, runs the whole sign-off command on `ulrx`,
