@@ -156,8 +156,72 @@ Cells added, moved, removed     0, 0, 0                         32, 0, 0 (none r
 Nets routed again               1 (VDD)                         95
 =============================== =============================== ===============================
 
-The whole sign-off of this layout, with the record and release runs, is left
-to ``make signoff`` in fresh clones.
+The whole sign-off of this layout came with the record run below.
+
+Sign-off: record run
+--------------------
+
+``make signoff SIGNOFF_ARGS=--record`` with HOME unset, in a fresh clone of
+commit afdec5d with an empty build folder, 8 checks at a time, built the four
+layouts and signed off the four configurations one after the other::
+
+    SIGNOFF PASS ulrx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ulrx_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ulrx_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    OPEN  goals        7 of 8 items passed, 0 s
+            fail nets_rerouted: 95 (at most 90) [open: 95 of at most 90: ...]
+    SIGNOFF OPEN ulrx_eco3 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+    figures: bench_cycles=52462 bench_steady_start_ns=14142 bench_steady_end_ns=37173 bench_re_per_us=350.1 synth_cells=1.0585e+05 die_area_um2=84706 core_area_um2=83418 cell_area_um2=19364 wire_length_um=9.9247e+05 power_mw=184.12 period_ns=0.714 setup_slack_ns=0.010756 hold_slack_ns=0.0097 timed_endpoints=83182 exceptions=9 excepted_endpoints=944 max_delays_ns=10.714
+
+The four layouts were built by 00:10 with the DEF digests of the earlier runs
+(route-9 913a050c, ECO 1 878afdba, ECO 2 17f2b866, ECO 3 a4d12876). The
+sign-offs ended at 00:44, 01:18, 01:52 and 02:27, and the project's checks on
+ECO 3's layout at 02:42. Memory was not logged. ``--record`` wrote the rows of
+``ulrx_eco2`` and ``ulrx_eco3`` into ``runs/signoff.csv``; those of ``ulrx``
+and ``ulrx_eco1`` came out unchanged.
+
+Every check of ``ulrx_eco3`` passed but ``goals``, which is open on the listed
+miss alone: frozen 6 of 6 with 0 changes each, 32 cells added, 0 moved, removed
+or resized, drop 1.458% on VDD (10.2 mV) and 1.304% on VSS (9.1 mV) within the
+2.0% goal, DRC 0 (83,823 markers in rules that stock blocks break too, not
+judged), router violations 0, bench 16 of 16, gatesim 24 of 24, LVS,
+equivalence, coverage 99.4% of lines and 98.7% of branches (the skip's two
+lines and one branch are new among the uncovered), and mutants 96.7% with
+90.0% in control logic (survivors 16, 99 and 100). Sign-off's ``rtl`` check
+notes that it is not a full proof: 300 of 61,229 compare points, in the
+demapper, rest on 20,000 random cycles (310 for ``ulrx``, 312 for ``ulrx_eco1``
+and ``ulrx_eco2``).
+
+Every project check passed on ECO 3's layout in the same run: floorplan and
+scan (starting utilization 58.0%, placed 61.0% of the L, 19,469 of 19,469
+flops on 16 chains), SLVT 9.9%, rules (394 trunk nets, 0 shapes below M6 away
+from their pins, 22,778 pin-dense cells padded, reserved tracks and notch
+clear), clock (mean insertion 382.2, 284.0 and 227.7 ps, skew 56.8, 38.3 and
+30.6 ps at SS, TT and FF), the four-state reset check (4,039 output checks),
+the scan shift of all 16 chains, the proof of the routed netlist against the
+patched RTL (EQUIVALENT, exit 0), and the views with their check (Liberty
+arcs within 1.0 ps of routed timing at every corner). Before them, the corrected rule check failed
+on ECO 2's layout as it must (3 nets, 35 shapes below M6).
+
+Before and after, from the record run's sign-off of both configurations:
+
+=============================== ============================ ============================
+Figure                          ECO 2 (``ulrx_eco2``)        ECO 3 (``ulrx_eco3``)
+=============================== ============================ ============================
+Setup, func, SS / TT / FF       +10.8 / +103.3 / +141.4 ps   +10.8 / +103.6 / +141.2 ps
+Hold, func, SS / TT / FF        +25.8 / +16.8 / +9.7 ps      +25.8 / +16.8 / +9.7 ps
+Setup, shift, SS / TT / FF      +178.4 / +326.1 / +409.7 ps  +180.1 / +326.0 / +410.0 ps
+Port skew, core_clk, SS         16.9 ps                      18.9 ps
+Static drop, VDD / VSS          1.458% / 1.304%              1.458% / 1.304%
+Power, TT                       184.1 mW                     184.1 mW
+Cells placed (fill left out)    128,059                      128,091
+Cells added, moved, removed     0, 0, 0                      32, 0, 0 (none resized)
+Nets routed again               1 (VDD)                      95
+Wire, vias                      991,922 um, 1,259,264        992,472 um, 1,259,846
+Router violations, DRC          0, 0                         0, 0
+Coverage, lines / branches      99.5% / 98.8%                99.4% / 98.7%
+Mutants, all / control          96.7% / 95.0%                96.7% / 90.0%
+=============================== ============================ ============================
 
 Proof of the routed netlist
 ---------------------------

@@ -17,10 +17,10 @@ unit, every memory outlined and named, I/O pins as ticks on their edges, fill
 left out. It differs from release 1.3's picture in 59 of its 410,400 pixels,
 where ECO 3's 32 gates stand in the channel input, since no start cell moves.
 
-**Release 1.4 is built and passes the project's checks, but is not yet signed
-off.** Release 1.4 is ECO 3 on the routed layout of release 1.3 (ECO 2), with
-the RTL of release 1.1 unchanged and the change carried by patches in `eco/`
-(plan section "ECO 3", record `runs/eco-3.rst`):
+**Release 1.4 is not signed off: its record run passes every check but one
+listed goal of ECO 3.** Release 1.4 is ECO 3 on the routed layout of release
+1.3 (ECO 2), with the RTL of release 1.1 unchanged and the change carried by
+patches in `eco/` (plan section "ECO 3", record `runs/eco-3.rst`):
 
 - a slot whose configuration enables no carrier no longer keeps its half open,
   which lost or corrupted the next slot's IQ;
@@ -31,101 +31,89 @@ the RTL of release 1.1 unchanged and the change carried by patches in `eco/`
   whatever else it drives, in the rule check and in the stage, and the three
   such nets that had 27 um of wire on M2 to M5 are routed again on M6 and M7.
 
-The new bench cases fail on ECO 1's RTL and pass on the patched copy, the rule
-check with the corrected trunk class fails on release 1.3's layout and passes on
-ECO 3's, and the routed netlist is proved equal to the patched RTL. A sign-off
-run of the checks that the layout moves (frozen, equiv, slack, routing, power,
-ir, clocks; working tree of commit `2ee54c8`) passed them all with setup
-+10.8 ps and hold +9.7 ps at worst, port skew 18.9 ps and VDD drop 1.46%, and
-the project's checks on the layout pass (core skew 56.8 ps and insertion
-382.2 ps at SS). ECO 3's goal of at most 90 nets routed again is missed: sign-off
-counts 95, because the detailed router moves 11 neighbouring wires aside
-(`signoff/pending`). The record and release runs of release 1.4, which replace
-those of release 1.3, are open.
+In the record run, `make signoff SIGNOFF_ARGS=--record` with HOME unset in a
+fresh clone of commit `afdec5d` with an empty build folder, 8 checks at a time,
+the four layouts were rebuilt with their earlier DEF digests, and `ulrx`
+(route-9), `ulrx_eco1` (release 1.2) and `ulrx_eco2` (release 1.3) each gave
+SIGNOFF PASS. `ulrx_eco3` gave SIGNOFF OPEN: 28 checks passed, and `goals` is
+open on its one listed miss, 95 nets routed again against a goal of at most 90
+(`signoff/pending`), because the detailed router moves 11 neighbouring wires
+aside by a track or a layer. Every project check passed on ECO 3's layout in
+the same run. The new bench cases fail on ECO 1's RTL and pass on the patched
+copy, and the rule check with the corrected trunk class fails on release 1.3's
+layout and passes on ECO 3's. The release run (`--release` in a second fresh
+clone) is open.
 
-**Release 1.2 is signed off in its release run.** Release 1.2 is ECO 1 on the
-routed layout of release 1.1 (route-9): a write to CTRL is refused while SYMBOLS
-lies outside 1 to 14 (review finding D-02), made as ten gates on the routed
-database, with the RTL of release 1.1 unchanged and the change carried by
-patches in `eco/` (record `runs/eco-1.rst`). In the release run, `make signoff
-SIGNOFF_ARGS=--release` with HOME unset in a fresh clone of commit `29b6f77`
-with an empty build folder, 8 checks at a time, the frozen configuration `ulrx`
-gave SIGNOFF PASS (29 checks passed, 5 not applicable) with every figure equal
-to release 1.1, the ECO's configuration `ulrx_eco1` gave SIGNOFF PASS (30 checks
-passed, 4 not applicable), both with nothing left open, and every project check
-passed on the ECO's layout. The record run before it (`--record`, in a fresh
-clone of commit `23a73c7`) had given the same figures. `signoff/pending` is
-empty.
-
-Release 1.3 is ECO 2 on the routed layout of release 1.2: the block keeps its
-static drop to 2.0% per rail, and release 1.2's VDD hot spot (2.62%) is mended
-by a VDD M8 strap at half the mesh's pitch (plan section "Power grid", record
-`runs/eco-2.rst`). Its whole sign-off in the working tree of commit `2f1e68d`
-passed every check but `record`, with VDD at 1.46% and VSS at 1.30%; its record
-and release runs were not run, and those of release 1.4 take their place.
+Release 1.2 (ECO 1: a write to CTRL is refused while SYMBOLS lies outside 1 to
+14, ten gates on route-9) and release 1.3 (ECO 2: a VDD M8 strap that takes the
+static drop to 1.46%, within the block's share of 2.0%) are signed off as
+`ulrx_eco1` and `ulrx_eco2` in release 1.4's record run, as route-9 is as
+`ulrx`. Both layouts miss the trunk rule with the corrected class (3 nets,
+27.2 um below M6), which ECO 3 mends, and release 1.2 drops 2.62% on VDD, over
+the block's share (records `runs/eco-1.rst` and `runs/eco-2.rst`).
 
 ## Targets and results
 
-Figures come from the release run: the ECO's layout as `ulrx_eco1` signed it
-off and the project's checks of that layout, in the fresh clone of commit
-`29b6f77`; they equal the record run's and `runs/signoff.csv`'s. The commits
-after `29b6f77` up to `796c6f8` change only the records, the review and
-integration documents and this README; the later ones add ECO 2, which leaves
-the route-9 and ECO 1 layouts as they were (the clean build of CI repeats their
-DEF digests), and the ECO 2 figures in the table name their run. Timing is
-sign-off's, on extracted parasitics with 5% OCV, 10% on
-the typical-only SRAM views (so memory paths are estimates) and the
-specification's uncertainty.
+Figures come from the record run of release 1.4 (fresh clone of commit
+`afdec5d`): ECO 3's layout as `ulrx_eco3` signed it, and the project's checks of
+that layout in the same run, unless the row names another run. The commits
+after `afdec5d` change the record, the tests, the review and integration
+documents and this README. Timing is sign-off's, on extracted parasitics with
+5% OCV, 10% on the typical-only SRAM views (so memory paths are estimates) and
+the specification's uncertainty.
 
-| Target | Specification | Result (ECO 1 layout, release run) | Measured by |
+| Target | Specification | Result (ECO 3 layout, record run) | Measured by |
 |---|---|---|---|
-| Setup, func | 714 ps at SS | +10.8 ps SS, +103.3 TT, +141.4 FF; TNS 0 | sign-off `slack` |
+| Setup, func | 714 ps at SS | +10.8 ps SS, +103.6 TT, +141.2 FF; TNS 0 | sign-off `slack` |
 | Hold, func | 8 ps uncertainty, and +5 ps margin for the chip's flat timing | +25.8 ps SS, +16.8 TT, +9.7 FF | sign-off `slack` |
-| Setup and hold, shift | 10 ns | setup +178.4 ps SS, +326.1 TT, +409.7 FF; hold as func | sign-off `slack` |
-| Port skew | 5% of the period | 16.9 ps worst of 35.7 (1,098 port registers) | sign-off `clocks` |
-| Clock skew, core | 60 ps at every corner | 51.0 ps SS, 34.2 TT, 27.8 FF | `scripts/check_clock.tcl` |
-| Insertion delay, core | 380 ps at SS, within 370 to 390 | 381.5 ps (sign-off's mean 384.1 ps SS, 286.3 TT, 230.2 FF) | `scripts/check_clock.tcl` |
-| Static IR drop | 3% per rail; the block's share 2.0% from release 1.3 | 2.62% VDD (18.3 mV), route-9 2.62%; ECO 2 1.46% VDD, 1.30% VSS (working-tree run) | sign-off `ir`, goal of `ulrx_eco2` |
+| Setup and hold, shift | 10 ns | setup +180.1 ps SS, +326.0 TT, +410.0 FF; hold as func | sign-off `slack` |
+| Port skew | 5% of the period | 18.9 ps worst of 35.7 (1,098 port registers) | sign-off `clocks` |
+| Clock skew, core | 60 ps at every corner | 56.8 ps SS, 38.3 TT, 30.6 FF | `scripts/check_clock.tcl` |
+| Insertion delay, core | 380 ps at SS, within 370 to 390 | 382.2 ps (sign-off's mean 384.3 ps SS, 286.4 TT, 230.3 FF) | `scripts/check_clock.tcl` |
+| Static IR drop | 3% per rail; the block's share 2.0% from release 1.3 | 1.458% VDD (10.2 mV), 1.304% VSS (9.1 mV) | sign-off `ir`, goal of `ulrx_eco3` |
 | Power | (no limit) | 184.1 mW (135.6 mW of it macros, estimated) on the workload at TT | sign-off `power` |
-| Throughput | 350 M RE/s (one RE in 4 cycles), 275 needed | 350.1 M RE/s on the workload; 256QAM at 4 layers on every carrier at exactly 4 cycles an RE | bench runs workload and qam256 |
+| Throughput | 350 M RE/s (one RE in 4 cycles), 275 needed | 350.1 M RE/s on the workload; 256QAM at 4 layers on every carrier at exactly 4 cycles an RE | sign-off `bench`; bench run qam256 |
 | Latency, read to first LLR | 15 cycles | 14, 15 with a pair-3 stall; 15 in pair3's worst case | design assertion in every bench run |
-| Ports during a core reset | no transfer while the logic behind the port is in reset | met, as in release 1.1 | bench runs core_reset, core_stall |
-| Configuration out of range | refused at APPLY | met: SYMBOLS 0 and 15, COUNT 0, FIRST + COUNT above 69 (64 + 64 and 127 + 127 among them) refused with `apb_pslverr`, the slot runs on the previous set; release 1.1 fails the SYMBOLS checks | bench runs cfgchange, registers; register unit bench |
+| Ports during a core reset | no transfer while the logic behind the port is in reset | met | bench runs core_reset, core_stall |
+| Reset of both domains | the first slot taken whole when the APB domain was in reset at some edge of the core reset, and framing kept when it was not | met in cases C, C at power-up and D | bench runs core_reset, core_stall, apb_reset (`make eco3-bench`) |
+| Slot without carrier | no LLRs, its half released at once | met in cases A and B | bench runs cfgchange, mods (`make eco3-bench`) |
+| Configuration out of range | refused at APPLY | met: SYMBOLS 0 and 15, COUNT 0, FIRST + COUNT above 69 refused with `apb_pslverr`, the slot runs on the previous set | bench runs cfgchange, registers; register unit bench |
 | APB reset edge by edge | as the interface states | met: write and APPLY at the first and second edge, access in the first cycle after | bench runs apb_reset, registers |
-| SLVT share | 32% of instances | 9.8% of 128,059 | `scripts/vt_share.py` |
+| SLVT share | 32% of instances | 9.9% of 128,091 | `scripts/vt_share.py` |
 | Starting utilization | 58% of the L | 58.0% | `scripts/check_floorplan.py` |
 | Outline | 84,707 um2 bounding box | 84,706 um2 (229.50 x 369.09 um), unchanged | sign-off `goals` |
-| Scan | 16 chains | 15 core chains of 1,265 or 1,266 flops, 1 APB chain of 485; every chain shifts | `scripts/check_floorplan.py`, `make eco-scan-shift` |
-| Rules | trunks on M6/M7, pin-dense cells padded, reserved tracks and notch clear | missed on this layout once every clock net that drives a clock buffer or inverter counts as a trunk: 3 of 394 trunk nets have 35 shapes (27.2 um) below M6; met on ECO 3's layout (working tree of `2ee54c8`); 22,768 pin-dense cells all padded, no shape on a reserved line or in the notch | `scripts/check_rules.py` |
-| Router violations, DRC | 0 | 0; sign-off DRC 0 (83,683 markers in rules that stock blocks break too, not judged) | router, sign-off `drc` |
+| Scan | 16 chains | 15 core chains of 1,265 or 1,266 flops, 1 APB chain of 485; every chain shifts | `scripts/check_floorplan.py`, `make eco3-scan-shift` |
+| Rules | trunks on M6/M7, pin-dense cells padded, reserved tracks and notch clear | met: 394 trunk nets (every clock net that drives a clock buffer or inverter), 0 shapes below M6 away from their pins; 22,778 pin-dense cells padded; no shape on a reserved line or in the notch | `scripts/check_rules.py` |
+| Router violations, DRC | 0 | 0; sign-off DRC 0 (83,823 markers in rules that stock blocks break too, not judged) | router, sign-off `drc` |
 | LVS, equivalence, gate-level simulation | pass | pass: LVS, 19,469 registers proved equal to the patched synthesis, every bench run on both netlists from four starts | sign-off `lvs`, `equiv`, `gatesim` |
-| Equivalence of the routed ECO netlist to the patched RTL | proved, unknowns as values | proved, exit 0 | `make eco-equivalence` |
-| Control outputs after reset | never unknown | none unknown | `make eco-xcheck` |
-| Coverage | 90% | 99.5% of lines, 98.8% of branches | sign-off `coverage` |
-| Mutants | the bars | 96.7%, 95.0% in control logic; the two survivors of release 1.0 | sign-off `mutants` |
-| Hand-off views | agree with the layout | pass: outline, notch, 765 pins and every reserved track of the LEF; Liberty arcs within 1.0 ps of routed timing at every corner | `make eco-check-views` |
-| ECO targets | 10 cells added, none moved or removed, at most 30 nets routed again | 10 added, 0 moved, 0 removed, 30 nets routed again; frozen table passed | sign-off `frozen`, `goals` |
-| Cells | about 85,000 planned; the size bar is the lock's | 105,845 in the patched synthesis, which serves the patch search and the proof; the layout keeps route-9's netlist and adds 10 gates | sign-off `size` |
+| Equivalence of the routed ECO netlist to the patched RTL | proved, unknowns as values | proved, exit 0 | `make eco3-equivalence` |
+| Control outputs after reset | never unknown | none unknown (4,039 output checks) | `make eco3-xcheck` |
+| Coverage | 90% | 99.4% of lines, 98.7% of branches | sign-off `coverage` |
+| Mutants | the bars | 96.7%, 90.0% in control logic; survivors: release 1.0's two and the unreachable empty-slot skip | sign-off `mutants` |
+| Hand-off views | agree with the layout | pass: outline, notch, 765 pins; Liberty arcs within 1.0 ps of routed timing at every corner | `make eco3-check-views` |
+| ECO targets | 32 cells added, none moved, removed or resized, at most 90 nets routed again; frozen table | 32 added, 0 moved, removed or resized; **95 nets routed again, missed** (listed in `signoff/pending`); frozen 6 of 6 | sign-off `frozen`, `goals` |
+| Cells | about 85,000 planned; the size bar is the lock's | 105,851 in the patched synthesis, which serves the patch search and the proof; the layout keeps route-9's netlist with ECO 1's 10 and ECO 3's 32 gates | sign-off `size` |
 
-What ECO 1 changed, against route-9 in the same release run:
+The four configurations in the same record run:
 
-| Figure | Route-9 (`ulrx`) | ECO 1 (`ulrx_eco1`) |
-|---|---|---|
-| Setup, func, SS / TT / FF | +10.8 / +103.3 / +141.4 ps | +10.8 / +103.3 / +141.4 ps |
-| Hold, func, SS / TT / FF | +25.8 / +16.8 / +9.7 ps | +25.8 / +16.8 / +9.7 ps |
-| Setup, shift, SS / TT / FF | +178.4 / +326.1 / +409.7 ps | +178.4 / +326.1 / +409.7 ps |
-| Static drop, VDD | 2.616% | 2.616% |
-| Power, TT | 184.1 mW | 184.1 mW |
-| Cells placed | 128,049 | 128,059 (10 gates added, fill not counted) |
-| Nets routed again | | 30 |
-| Router violations | 0 | 0 |
-| Slack from the flow's report, extracted | setup +3.6 ps, hold +10.1 ps | setup +3.6 ps, hold +10.1 ps |
-| `apb_pslverr` clock-to-output, SS | 975.3 ps | 1,147.2 ps |
+| Figure | Route-9 (`ulrx`) | ECO 1 (`ulrx_eco1`) | ECO 2 (`ulrx_eco2`) | ECO 3 (`ulrx_eco3`) |
+|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (goals) |
+| Setup, func, SS / TT / FF (ps) | +10.8 / +103.3 / +141.4 | +10.8 / +103.3 / +141.4 | +10.8 / +103.3 / +141.4 | +10.8 / +103.6 / +141.2 |
+| Hold, func, SS / TT / FF (ps) | +25.8 / +16.8 / +9.7 | +25.8 / +16.8 / +9.7 | +25.8 / +16.8 / +9.7 | +25.8 / +16.8 / +9.7 |
+| Setup, shift, SS (ps) | +178.4 | +178.4 | +178.4 | +180.1 |
+| Port skew, SS | 16.9 ps | 16.9 ps | 16.9 ps | 18.9 ps |
+| Static drop, VDD | 2.616% | 2.616% | 1.458% | 1.458% |
+| Power, TT | 184.1 mW | 184.1 mW | 184.1 mW | 184.1 mW |
+| Cells placed (fill left out) | 128,049 | 128,059 | 128,059 | 128,091 |
+| Nets routed again, against the layout before | | 30 | 1 (VDD) | 95 |
+| Coverage, lines / branches | 99.5% / 98.8% | 99.5% / 98.8% | 99.5% / 98.8% | 99.4% / 98.7% |
+| Mutants, control logic | 95.0% | 95.0% | 95.0% | 90.0% |
+| Router violations, sign-off DRC | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 
-The flow's report of both layouts (`make report`, `make eco-report`) and
-route-9's clock-to-output (`make check-views`) were run in the working tree of
-commit `11b9962`, on layouts of the same content as the release run's; the
-ECO's clock-to-output comes from `make eco-check-views` in the release run.
+The flow's report of ECO 3's layout (`make eco3-report`, working tree of
+commit `2ee54c8`, on a layout of the same content) reads setup +3.6 ps and
+hold +10.1 ps, as route-9's.
 
 The size bar of the sign-off command comes from the locked limit `cells =
 170000`, set at twice the estimate because synthesis settings alone move the
@@ -145,17 +133,17 @@ scan-shift and views checks, the equivalence proof with unknowns compared as
 values, and the landing checks. The RTL stays at release 1.1's content, locked;
 ECO 1 changes it only through `eco/rtl.patch` on a copy (record
 `runs/eco-1.rst`). Review findings D-02 (SYMBOLS refused), D-04 (the APB reset
-edges run) and D-08 (the wrapping map sum run) are closed by ECO 1.
+edges run) and D-08 (the wrapping map sum run) are closed by ECO 1. ECO 2
+brings the static drop within the block's share, and ECO 3 mends the slot
+without carrier and the shared-reset window and meets the trunk rule with the
+corrected class (records `runs/eco-2.rst`, `runs/eco-3.rst`).
 
 Open:
 
-- Release 1.4 (ECO 3) is not yet signed off. Its record run and release run,
-  `make signoff` with `--record` and then `--release` in fresh clones, which
-  build and sign off `ulrx`, `ulrx_eco1`, `ulrx_eco2` and `ulrx_eco3` and run
-  the project's checks on ECO 3's layout, have not been run; they replace the
-  runs of release 1.3, which were not run either. Until the record run writes
-  the rows of `ulrx_eco2` and `ulrx_eco3` into `runs/signoff.csv`, sign-off's
-  `record` check fails for them. Releases 1.2 and 1.3 miss the trunk rule with
+- Release 1.4 (ECO 3) is not signed off. Its record run gave SIGNOFF OPEN for
+  `ulrx_eco3`, on the goal below alone, and SIGNOFF PASS for the three other
+  configurations; its release run, `make signoff SIGNOFF_ARGS=--release` in a
+  second fresh clone, is open. Releases 1.2 and 1.3 miss the trunk rule with
   the corrected class (3 nets, 27.2 um below M6), and release 1.2 drops 2.62%
   on VDD, over the block's share of 2.0%.
 - ECO 3's goal of at most 90 nets routed again is missed with 95, listed in
@@ -192,14 +180,17 @@ Open:
   `runs/eco-3.rst`).
 - The weight engine is 54,139 cells against the plan's 35,000, so the design is
   105,465 cells against about 85,000.
-- Core skew at SS is 51.0 ps, within 60 ps.
+- Core skew at SS is 56.8 ps on ECO 3's layout, within 60 ps (51.0 ps before
+  the three trunks were routed again).
 - Sign-off's `rtl` check, which compares the RTL with its synthesis, notes that
-  it is not a full proof: in the release run, 660 of 61,229 compare points of
-  `ulrx_eco1` (669 of `ulrx`), in the demapper's LLR registers, rest on 20,000
-  random cycles, and 312 of `ulrx_eco2` in its working-tree run. The check
-  passes; the full proof of the routed ECO netlist against the patched RTL is
-  `make eco-equivalence` (`make eco2-equivalence` for ECO 2), which passed in
-  the same runs.
+  it is not a full proof: in release 1.4's record run, 300 of 61,229 compare
+  points of `ulrx_eco3` (310 of `ulrx`, 312 of `ulrx_eco1` and `ulrx_eco2`), in
+  the demapper, rest on 20,000 random cycles. The check passes; the full proof
+  of the routed ECO netlist against the patched RTL is `make eco3-equivalence`
+  (`make eco-equivalence`, `make eco2-equivalence` for the earlier ECOs), which
+  passed in the same run for ECO 3.
+- The memory peak of the record run was not logged (about 33 GB in release
+  1.2's record run).
 
 ## Building and testing
 
@@ -251,10 +242,10 @@ from a clean checkout to GDS, runs the whole sign-off command on `ulrx`,
 passes options such as `--record`, `SIGNOFF_JOBS` the checks at a time, 8 by
 default), and then every project check on ECO 3's layout: floorplan and scan,
 rules, clock, reset, scan shift, equivalence, and the views with their check. It
-fails if any of them fails. The release run of release 1.2 took 3 hours 18
-minutes for two configurations, and each ECO configuration adds about an hour
-(59 minutes for `ulrx_eco2` and 60 for `ulrx_eco3` in working-tree runs), so
-each whole run is started at the start of a session.
+fails if any of them fails. The record run of release 1.4 took 2 hours 42
+minutes from the clone to the last check: 10 minutes to build the four
+layouts, 34 to 35 minutes for each configuration and 15 for the project's
+checks, so each whole run is started at the start of a session.
 
 `make eco-views` writes the hand-off views of release 1.2, those of the ECO's
 layout, into `build/eco1/views`: the GDS merged with the macros, the netlist
