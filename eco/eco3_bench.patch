@@ -1,16 +1,17 @@
 diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
 --- a/tb/ulrx_tb.sv
 +++ b/tb/ulrx_tb.sv
-@@ -26,6 +26,8 @@
+@@ -26,6 +26,9 @@
    localparam int LONG_RESET_EDGES = 16;
    localparam int SHORT_RESET_EDGES = 3;
    localparam int SHORT_RESET_DELAY = 132;
 +  localparam int POWER_UP_APB_LEAD = 5;
 +  localparam int BOTH_RESET_BEATS = 4;
++  localparam int EMPTY_IQ_WAIT_CYCLES = 400;
    localparam int BUNDLES = 69;
    localparam int LATENCY_LIMIT = 15;
    localparam int RE_SPREAD_LIMIT = 4;
-@@ -125,6 +127,7 @@
+@@ -125,6 +128,7 @@
    // run settings
    string test_name;
    string case_name;
@@ -18,7 +19,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
    string case_dir;
    int    seed;
    real   period_ns;
-@@ -198,6 +201,13 @@
+@@ -198,6 +202,19 @@
    longint bundle_end_cycle;
    longint first_bundle_cycle;
    longint disabled_slot_cycle;
@@ -29,10 +30,16 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
 +  bit    upstream_reset;
 +  bit    iq_prelude_done;
 +  int    case_first_beat;
++  longint first_channel_cycle [0:SLOT_MAX];
++  longint first_iq_cycle [0:SLOT_MAX];
++  int    slot_iq_beats [0:SLOT_MAX];
++  int    held_empty_beats [0:SLOT_MAX];
++  int    channel_wait_slot;
++  int    channel_wait_for;
    longint cycle;
    int    idle_cycles;
    int    stall_left;
-@@ -219,7 +229,8 @@
+@@ -219,7 +236,8 @@
    endfunction
  
    task automatic fail(input string message);
@@ -42,7 +49,18 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
      $error("%s", message);
      $finish;
    endtask
-@@ -633,7 +644,7 @@
+@@ -592,6 +610,10 @@
+         k++;
+       slot_first_llr[s] = k;
+     end
++    for (int s = 0; s <= SLOT_MAX; s++)
++      slot_iq_beats[s] = 0;
++    for (k = 0; k < iq_count; k++)
++      slot_iq_beats[int'(iq_mem[k][285:278])]++;
+ 
+     // beat of each LLR entry within its carrier's symbol
+     for (k = 0; k < llr_count; k++)
+@@ -633,7 +655,7 @@
  
    // coverage the run needs from its case
    task automatic check_case_content();
@@ -51,7 +69,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
        "mods": begin
          bit seen [4][4];
          foreach (seen[m, l])
-@@ -737,6 +748,25 @@
+@@ -737,6 +759,35 @@
          if (slot_count < 4)
            fail($sformatf("case %s needs at least 4 slots", case_name));
        end
@@ -66,6 +84,16 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
 +          fail($sformatf("case %s has no slot without carrier of 3 bundles or more before two slots with carriers",
 +                         case_name));
 +      end
++      "empty_iq": begin
++        int found;
++        found = 0;
++        for (int s = 1; s + 1 < slot_count; s++)
++          if (slot_res[s] == 0 && slot_iq_beats[s] > 0 && slot_res[s + 1] > 0)
++            found++;
++        if (found < 2)
++          fail($sformatf("case %s has %0d slots without carrier that carry IQ before a slot with carriers, needs 2",
++                         case_name, found));
++      end
 +      "reset_both": begin
 +        if (slot_count < 2)
 +          fail($sformatf("case %s needs at least 2 slots", case_name));
@@ -77,7 +105,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
        default: begin
        end
      endcase
-@@ -820,7 +850,7 @@
+@@ -820,7 +871,7 @@
        write_config(cfg_mem[k][43:32], cfg_mem[k][31:0]);
        mirror[reg_index(cfg_mem[k][43:32])] = cfg_mem[k][31:0];
      end
@@ -86,7 +114,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
        apply_refused_symbols(slot, (slot == 1) ? 32'd0 : 32'd15);
      if (slot_refused[slot])
        apply_refused(slot);
-@@ -969,9 +999,11 @@
+@@ -969,9 +1020,11 @@
      bit lost;
      applied = 0;
      slot_first = 0;
@@ -99,7 +127,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
      end else begin
        fork
          apply_config(0);
-@@ -984,9 +1016,12 @@
+@@ -984,9 +1037,12 @@
        if (seq > applied) begin
          s_ch_tvalid = 1'b0;
          for (int s = applied + 1; s <= seq; s++) begin
@@ -114,8 +142,22 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
              apply_with_apb_reset(s, apply_edges[s - 1], s == 1);
          end
          applied = seq;
-@@ -1005,6 +1040,20 @@
+@@ -999,12 +1055,34 @@
+           core_step(1 + int'(random_ch[15:8]) % 12);
+         end
+       end
++      if (i == slot_first && seq == channel_wait_slot) begin
++        s_ch_tvalid = 1'b0;
++        while (first_iq_cycle[channel_wait_for] < 0
++               || cycle < first_iq_cycle[channel_wait_for] + longint'(EMPTY_IQ_WAIT_CYCLES))
++          core_step(1);
++      end
+       offer_channel(i);
+       @(posedge clk);
+       while (s_ch_tready !== 1'b1)
          @(posedge clk);
++      if (i == slot_first && first_channel_cycle[seq] < 0)
++        first_channel_cycle[seq] = cycle;
        if (i == ch_count - 1 || int'(ch_mem[i + 1][277:270]) != seq)
          ch_done_slot = seq;
 +
@@ -135,8 +177,18 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
        if ((i - slot_first) % 9 == 8)
          check_engine_rate(i);
  
-@@ -1031,7 +1080,7 @@
+@@ -1029,9 +1107,17 @@
+     s_ch_tvalid = 1'b0;
+   endtask
  
++  function automatic int next_open_slot(input int seq);
++    int next;
++    next = seq + 1;
++    while (next < slot_count && slot_res[next] == 0)
++      next++;
++    return next;
++  endfunction
++
    task automatic iq_driver();
      int seq;
 -    if (test_name == "cfgchange")
@@ -144,7 +196,41 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
        while (disabled_slot_cycle < 0
               || cycle < disabled_slot_cycle + longint'(ENGINE_LIMIT_CYCLES + HALF_RELEASE_CYCLES))
          @(posedge clk);
-@@ -1440,6 +1489,10 @@
+@@ -1044,6 +1130,9 @@
+         end
+       end
+       iq_index = i;
++      seq = int'(iq_mem[i][285:278]);
++      if (first_iq_cycle[seq] < 0)
++        first_iq_cycle[seq] = cycle;
+       s_iq_tvalid = 1'b1;
+       s_iq_tdata = iq_mem[i][255:0];
+       s_iq_tuser = iq_mem[i][276:256];
+@@ -1054,7 +1143,6 @@
+ 
+       // weights of a slot cannot be complete before its last channel beat,
+       // except for the slots that a core reset has the block discard
+-      seq = int'(iq_mem[i][285:278]);
+       if (!rst_n) begin
+         if (resync_pending)
+           $display("core reset %0d: IQ beat %0d lost in the reset", core_resets, i);
+@@ -1069,6 +1157,15 @@
+                          i, seq, core_resets));
+         else if (early_beats > 2)
+           fail($sformatf("IQ beat %0d of case slot %0d accepted before the last channel beat of its slot", i, seq));
++
++        // IQ of a slot without carrier finds no open half before the first
++        // channel beat of the next slot with carriers
++        if (slot_res[seq] == 0 && first_channel_cycle[next_open_slot(seq)] < 0) begin
++          held_empty_beats[seq]++;
++          if (held_empty_beats[seq] > 2)
++            fail($sformatf("IQ beat %0d of case slot %0d, which has no carrier, accepted before the first channel beat of slot %0d",
++                           i, seq, next_open_slot(seq)));
++        end
+       end
+       #(period_ns * 0.2);
+     end
+@@ -1440,6 +1537,10 @@
    task automatic scenario_core_stall();
      int stalled;
      int waited;
@@ -155,7 +241,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
      wait_llr_index((slot_first_llr[1] + slot_first_llr[2]) / 2);
      llr_hold = 1'b1;
      stalled = 0;
-@@ -1500,6 +1553,230 @@
+@@ -1500,6 +1601,281 @@
      $display("APB reset in mid-traffic at LLR beat %0d", exp_index);
    endtask
  
@@ -186,6 +272,15 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
 +    llr_stall_permille = 0;
 +    gap_percent = 0;
 +    case_first_beat = beats_checked;
++    clear_slot_cycles();
++  endtask
++
++  task automatic clear_slot_cycles();
++    for (int s = 0; s <= SLOT_MAX; s++) begin
++      first_channel_cycle[s] = -1;
++      first_iq_cycle[s] = -1;
++      held_empty_beats[s] = 0;
++    end
 +  endtask
 +
 +  task automatic finish_case();
@@ -209,6 +304,48 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
 +      channel_driver();
 +      iq_driver();
 +    join
++    finish_case();
++  endtask
++
++  // IQ for slots without carrier
++  // The IQ of one such slot is offered ahead of the next slot's first channel
++  // beat and must wait for it, and that of another comes after it. Both are
++  // discarded, and the slots after them must give their own LLRs. The channel
++  // beats of the slot after the first one without carrier are held back until
++  // its IQ has waited, so that the IQ waits after the channel beats of its own
++  // slot have gone, with no half open.
++  task automatic case_empty_iq();
++    bit early;
++    bit late;
++    start_case("empty_iq");
++    apply_ahead = 1'b1;
++    for (int s = slot_count - 2; s >= 0; s--)
++      if (slot_res[s] == 0 && slot_iq_beats[s] > 0) begin
++        channel_wait_for = s;
++        channel_wait_slot = next_open_slot(s);
++      end
++    fork
++      channel_driver();
++      iq_driver();
++    join
++    early = 1'b0;
++    late = 1'b0;
++    for (int s = 0; s < slot_count; s++)
++      if (slot_res[s] == 0 && slot_iq_beats[s] > 0) begin
++        longint lead;
++        string side;
++        lead = first_channel_cycle[next_open_slot(s)] - first_iq_cycle[s];
++        early |= lead > 0;
++        late |= lead < 0;
++        side = (lead < 0) ? "after" : "before";
++        $display("case slot %0d without carrier: first of %0d IQ beats offered %0d cycles %s the first channel beat of slot %0d, %0d taken before it",
++                 s, slot_iq_beats[s], (lead < 0) ? -lead : lead, side, next_open_slot(s), held_empty_beats[s]);
++      end
++    if (!early)
++      fail("no IQ of a slot without carrier offered ahead of the next slot's first channel beat");
++    if (!late)
++      fail("no IQ of a slot without carrier offered after the next slot's first channel beat");
++    channel_wait_slot = -1;
 +    finish_case();
 +  endtask
 +
@@ -386,7 +523,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
    task automatic scenario();
      case (test_name)
        "core_reset": scenario_core_reset();
-@@ -1956,6 +2233,13 @@
+@@ -1956,6 +2332,16 @@
      bundle_end_cycle = 0;
      first_bundle_cycle = -1;
      disabled_slot_cycle = -1;
@@ -397,10 +534,13 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
 +    ahead_done = 1'b1;
 +    upstream_reset = 1'b0;
 +    iq_prelude_done = 1'b0;
++    clear_slot_cycles();
++    channel_wait_slot = -1;
++    channel_wait_for = 0;
      cycle = 0;
      idle_cycles = 0;
      stall_left = 0;
-@@ -2015,6 +2299,13 @@
+@@ -2015,6 +2401,13 @@
        @(posedge apb_pclk);
      #(APB_PERIOD_NS * 0.27);
      apb_presetn = 1'b1;
@@ -414,13 +554,14 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
      if (test_name != "registers")
        core_reset_set(1'b1);
  
-@@ -2024,6 +2315,14 @@
+@@ -2024,6 +2417,15 @@
      end
      else
        run_traffic();
 +    case (test_name)
 +      "cfgchange": case_empty_slot("empty_qpsk");
 +      "mods": case_empty_slot("empty_64qam");
++      "smoke": case_empty_iq();
 +      "core_reset": case_reset_both();
 +      "apb_reset": case_reset_reload();
 +      default: begin
@@ -432,7 +573,16 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -75,6 +75,17 @@
+@@ -26,6 +26,8 @@
+     bundle_overrides: dict = field(default_factory=dict)
+     # (symbol, carrier, prb, antenna) beats sent with exponent 15 and random mantissas
+     saturated_beats: list = field(default_factory=list)
++    # IQ sent for a slot without carrier, framed by carrier 0's BUNDLE_MAP for SYMBOLS symbols
++    empty_slot_iq: bool = False
+ 
+ 
+ @dataclass
+@@ -75,6 +77,17 @@
      return SlotConfig(symbols, [c0, c1, c2])
  
  
@@ -450,7 +600,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  # cases
  
  def case_smoke():
-@@ -300,8 +311,54 @@
+@@ -300,8 +313,73 @@
                      "correct tlast.", plans, tlast_flips=flips)
  
  
@@ -480,6 +630,25 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +                    "the last bundle of slot 1 is still in the weight engine.", plans)
 +
 +
++def case_empty_iq():
++    first = slot_cfg(12, carrier(MOD_16QAM, 2, 20, 1), off(), off())
++    shorter = slot_cfg(6, carrier(MOD_16QAM, 2, 20, 1), off(), off())
++    other = slot_cfg(2, carrier(MOD_64QAM, 1, 21, 1), off(), off())
++    plans = [SlotPlan(first, 0), SlotPlan(no_carrier(first, 30, 3, 1), 1, empty_slot_iq=True),
++             SlotPlan(shorter, 2), SlotPlan(no_carrier(first, 40, 1, 2), 3, empty_slot_iq=True),
++             SlotPlan(other, 5)]
++    return CaseSpec("empty_iq", 116, "IQ sent for slots without carrier. Slot 1 enables no carrier, "
++                    "and the IQ stream carries one symbol of slot number 1 on bundles 30 to 32 of "
++                    "carrier 0 right after the 12 symbols of slot 0, which end after the last "
++                    "channel beat of slot 1. Slot 2 takes half 0 again, and its channel beats are "
++                    "held back until the IQ of slot 1 has waited, so that IQ finds no open half "
++                    "for a while. Slot 3 enables no carrier with one bundle and two symbols of IQ, "
++                    "and slot 4 (slot number 5) takes half 1 as soon as the bundle of slot 3 has "
++                    "gone to the engine, so the IQ of slot 3 comes after that half is open. The IQ "
++                    "of both slots without carrier is discarded, and slots 2 and 4 give their own "
++                    "LLRs.", plans)
++
++
 +def case_reset_both():
 +    cfg = slot_cfg(1, off(), off(), carrier(MOD_64QAM, 2, 50, 1, (0, 0, 8, 8)))
 +    plans = [SlotPlan(cfg.copy(), number) for number in range(2)]
@@ -502,30 +671,97 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  CASES = [case_smoke, case_workload, case_mods, case_cfgchange, case_codeblocks, case_pair3,
 -         case_backpressure, case_reset, case_core_reset, case_tlasterr, case_qam256]
 +         case_backpressure, case_reset, case_core_reset, case_tlasterr, case_qam256,
-+         case_empty_qpsk, case_empty_64qam, case_reset_both, case_reset_reload]
++         case_empty_qpsk, case_empty_64qam, case_reset_both, case_reset_reload, case_empty_iq]
  
  
  # traffic
-@@ -365,6 +422,11 @@
+@@ -335,9 +413,12 @@
+         user = model.ch_tuser(slot, c, b, index == len(order) - 1)
+         ch.extend((tdata, user, int(beat == 8)) for beat, tdata in enumerate(beats))
  
- def slot_summary(cfg):
++    carriers = model.enabled_carriers(cfg)
++    if not carriers and plan.empty_slot_iq:
++        carriers = [0]
+     iq = []
+     for symbol in range(cfg.symbols):
+-        for c in model.enabled_carriers(cfg):
++        for c in carriers:
+             carrier_cfg = cfg.carriers[c]
+             for b in carrier_cfg.bundles():
+                 prbs = model.bundle_prbs(b)
+@@ -363,8 +444,14 @@
+     return "%0*x" % ((bits + 3) // 4, value)
+ 
+ 
+-def slot_summary(cfg):
++def slot_summary(cfg, iq=False):
      lines = ["  SYMBOLS %d" % cfg.symbols]
 +    if not model.enabled_carriers(cfg):
 +        first = cfg.carriers[0].bundle_first
 +        lines.append("  no carrier enabled: channel bundles %d to %d of carrier 0 are dropped, "
-+                     "no IQ and no LLR" % (first, first + cfg.carriers[0].bundle_count - 1))
++                     "%s and no LLR" % (first, first + cfg.carriers[0].bundle_count - 1,
++                                        "IQ sent for them" if iq else "no IQ"))
 +        return lines
      for c in range(model.CARRIERS):
          cc = cfg.carriers[c]
          if not cc.enable:
-@@ -445,9 +507,14 @@
+@@ -395,24 +482,31 @@
+                     "bits [255:220]) carry random data.")
+         info.append("")
+ 
++    # traffic of every slot first, since IQ goes to the slots by the slot-number rules
+     previous = None
+     applied = None
+-    totals = {"ch": 0, "iq": 0, "llr": 0, "res": 0}
+-    engine_cycles = []
+-    equalizer_cycles = []
+-    iq_counts = []
+-    for seq, plan in enumerate(spec.plans):
++    slots = []
++    for plan in spec.plans:
+         writes = model.register_writes(plan.cfg, previous)
+         previous = plan.cfg
+-        for address, value in writes:
+-            cfg_lines.append(hex_line((seq << 44) | (address << 32) | value, 52))
+         refused = not model.set_in_range(plan.cfg)
+         applied = model.applied_config(plan.cfg, applied)
+         if applied is None:
+             raise ValueError("case %s: the APPLY of slot 0 is refused" % spec.name)
+-
+         ch, iq = slot_traffic(rng, spec, plan, applied)
+-        result = model.process_slot(applied, ch, iq)
++        slots.append((writes, refused, applied, ch, iq))
++    taken, discarded = model.match_iq([(applied, plan.slot_number) for plan, (_, _, applied, _, _)
++                                       in zip(spec.plans, slots)], [beat for slot in slots for beat in slot[4]])
++
++    totals = {"ch": 0, "iq": 0, "llr": 0, "res": 0}
++    engine_cycles = []
++    equalizer_cycles = []
++    iq_counts = []
++    for seq, plan in enumerate(spec.plans):
++        writes, refused, applied, ch, iq = slots[seq]
++        for address, value in writes:
++            cfg_lines.append(hex_line((seq << 44) | (address << 32) | value, 52))
++        result = model.process_slot(applied, ch, taken[seq])
+ 
+         for stream, flip_seq, index in spec.tlast_flips:
+             if flip_seq != seq:
+@@ -444,10 +538,21 @@
+         if refused:
              info.extend("  " + line for line in slot_summary(plan.cfg))
              info.append("  the slot runs on the set applied before:")
-         info.extend(slot_summary(cfg))
+-        info.extend(slot_summary(cfg))
 -        info.append("  channel beats %d-%d, IQ beats %d-%d, LLR beats %d-%d"
 -                    % (totals["ch"], totals["ch"] + len(ch) - 1, totals["iq"],
 -                       totals["iq"] + len(iq) - 1, totals["llr"], totals["llr"] + len(result.llr) - 1))
-+        if iq:
++        info.extend(slot_summary(cfg, bool(iq)))
++        if iq and not result.llr:
++            dropped = [index for index in discarded if totals["iq"] <= index < totals["iq"] + len(iq)]
++            info.append("  channel beats %d-%d, IQ beats %d-%d framed as carrier 0's bundles, %d of them "
++                        "discarded, no LLR beats"
++                        % (totals["ch"], totals["ch"] + len(ch) - 1, totals["iq"],
++                           totals["iq"] + len(iq) - 1, len(dropped)))
++        elif iq:
 +            info.append("  channel beats %d-%d, IQ beats %d-%d, LLR beats %d-%d"
 +                        % (totals["ch"], totals["ch"] + len(ch) - 1, totals["iq"],
 +                           totals["iq"] + len(iq) - 1, totals["llr"],
@@ -554,10 +790,68 @@ diff -ruN a/model/ulrx_model.py b/model/ulrx_model.py
      return [(c, b) for c in enabled_carriers(cfg) for b in cfg.carriers[c].bundles()]
  
  
+@@ -675,6 +681,33 @@
+     return [process_slot(cfg, ch, iq) for cfg, ch, iq in slots]
+ 
+ 
++def match_iq(slots, iq_beats):
++    """IQ beats taken by each slot, and the indices of the beats discarded.
++
++    slots is (cfg, slot number) in channel-stream order and iq_beats the whole
++    IQ stream as (tdata, tuser, tlast). Halves open in slot order and a slot
++    without carrier opens none, so the older open half is always that of the
++    first slot with carriers whose IQ is not yet complete. A beat that comes
++    before that half opens is held until it does, and is then judged against it.
++    """
++    open_slots = [seq for seq, (cfg, _) in enumerate(slots) if enabled_carriers(cfg)]
++    needed = {seq: len(iq_order(slots[seq][0])) for seq in open_slots}
++    taken = [[] for _ in slots]
++    discarded = []
++    position = 0
++    for index, beat in enumerate(iq_beats):
++        while position < len(open_slots) and len(taken[open_slots[position]]) == needed[open_slots[position]]:
++            position += 1
++        if position == len(open_slots):
++            raise ValueError("IQ beat %d comes after the IQ of the last slot and is held for good" % index)
++        seq = open_slots[position]
++        if beat[1] & 7 == slots[seq][1] & 7:
++            taken[seq].append(beat)
++        else:
++            discarded.append(index)
++    return taken, discarded
++
++
+ # double precision
+ 
+ def weights_double(H, R):
+@@ -779,16 +812,20 @@
+ 
+     Returns the case and the expected output beats by sequential slot. A slot
+     whose working set has SYMBOLS or a bundle map out of range runs on the set
+-    applied before it, because its write of APPLY is refused.
++    applied before it, because its write of APPLY is refused. The IQ stream is
++    matched to the slots as a whole, so IQ sent for a slot without carrier is
++    discarded.
+     """
+     case = read_case(folder)
+     registers = {}
+     applied = None
+-    expected = []
++    slots = []
+     for seq in range(case["counts"][4]):
+         registers.update(case["writes"][seq])
+         applied = applied_config(config_from_registers(registers), applied)
+         if applied is None:
+             raise ValueError("%s: slot 0 has no applied configuration" % folder)
+-        expected.append(process_slot(applied, case["ch"][seq], case["iq"][seq]).llr)
++        slots.append((applied, case["ch"][seq][0][1] & 7))
++    taken, _ = match_iq(slots, [beat for beats in case["iq"] for beat in beats])
++    expected = [process_slot(cfg, ch, iq).llr for (cfg, _), ch, iq in zip(slots, case["ch"], taken)]
+     return case, expected
 diff -ruN a/model/test_model.py b/model/test_model.py
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -201,6 +201,28 @@
+@@ -201,6 +201,53 @@
      assert sum(last_flags) == cfg.symbols * 2 and last_flags[-1] == 1
  
  
@@ -581,6 +875,31 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +    except ValueError:
 +        return
 +    raise AssertionError("a slot without carrier took two bundles for three")
++
++
++def test_iq_of_slot_without_carrier():
++    full = model.SlotConfig(symbols=1)
++    full.carriers[1] = model.CarrierConfig(True, 1, model.MOD_QPSK, 68, 1)
++    empty = model.SlotConfig(symbols=1)
++    empty.carriers[0] = model.CarrierConfig(False, 1, model.MOD_QPSK, 68, 1)
++    slots = [(full, 6), (empty, 7), (full, 1), (empty, 2), (full, 4)]
++
++    def beats(number, carrier, count=8):
++        return [(k, model.iq_tuser(number, carrier, 0, 272, k), int(k == 7)) for k in range(count)]
++
++    # slot 1 without carrier between two slots with carriers, a stray beat of slot 4
++    # inside the IQ of slot 2, and the IQ of slot 3 (without carrier) sent twice
++    stream = beats(6, 1) + beats(7, 0) + beats(1, 1, 3) + beats(4, 1, 1) + beats(1, 1)[3:]
++    stream += beats(2, 0) + beats(2, 0) + beats(4, 1)
++    taken, discarded = model.match_iq(slots, stream)
++    assert [len(slot) for slot in taken] == [8, 0, 8, 0, 8]
++    assert discarded == list(range(8, 16)) + [19] + list(range(25, 41))
++    assert all(beat[1] & 7 == 1 for beat in taken[2])
++    try:
++        model.match_iq(slots, stream + beats(4, 1, 1))
++    except ValueError:
++        return
++    raise AssertionError("a beat after the last slot's IQ was not held")
 +
 +
  def test_bundle_map_range():
