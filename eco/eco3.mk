@@ -63,12 +63,14 @@ eco3-bench-eco1-rtl: $(ECO3_SRC)/.patched
 	done
 
 # the new bench checks against weaker copies of the patched sources (eco/weak3/*.patch on the patched
-# copy): each run named after "must fail:" in the first line of a patch must fail
+# copy): each run named after "must fail:" in the first line of a patch must fail, and where the line
+# names a message after "message:" (a grep pattern), the run must fail with it
 ECO3_WEAK := $(ECO3)/weak
 eco3-bench-weak: $(ECO3_SRC)/.patched
 	for patch in eco/weak3/*.patch; do \
 	  name=$$(basename $$patch .patch); dir=$(ECO3_WEAK)/$$name; \
 	  must=$$(head -n 1 $$patch | sed -n 's/.*must fail: \([a-z0-9_ ]*\).*/\1/p'); \
+	  message=$$(head -n 1 $$patch | sed -n 's/.*; message: \([^)]*\)).*/\1/p'); \
 	  [ -n "$$must" ] || { echo "eco3-bench-weak: $$name: no run named to fail"; exit 1; }; \
 	  rm -rf $$dir; mkdir -p $$dir; cp -r $(addprefix $(ECO3_SRC)/,$(ECO_COPIED)) $$dir/; \
 	  patch -s -p1 -d $$dir < $$patch || exit 1; \
@@ -78,6 +80,8 @@ eco3-bench-weak: $(ECO3_SRC)/.patched
 	  for run in $$must; do \
 	    grep -E "^$$run " $$dir/bench.log || { tail -n 20 $$dir/bench.log; exit 1; }; \
 	    grep -q "^$$run *FAIL" $$dir/bench.log || { echo "eco3-bench-weak: $$name: $$run passed"; exit 1; }; \
+	    [ -z "$$message" ] || grep -q "BENCH FAIL $$run: .*$$message" $$dir/bench/log/$$run.log \
+	      || { echo "eco3-bench-weak: $$name: $$run failed without the message $$message"; exit 1; }; \
 	  done; \
 	done
 
