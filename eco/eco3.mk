@@ -45,7 +45,7 @@ $(ECO3_SRC)/.patched: $(STAMPS)/eco3_src.sum
 
 # tests of the patch: every bench run on the patched copy, and the new cases on ECO 1's RTL, where each
 # must fail
-ECO3_NEW_CASES := empty_qpsk empty_64qam reset_both reset_reload powerup_apb_first
+ECO3_NEW_CASES := empty_qpsk empty_64qam reset_both reset_reload powerup_apb_first reload_cancel
 eco3-bench: $(ECO3_SRC)/.patched
 	$(MAKE) -C $(ECO3_SRC) -f $(CURDIR)/tests/bench.mk bench BENCH_DIR=$(CURDIR)/$(ECO3)/bench
 

@@ -19,7 +19,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
    string case_dir;
    int    seed;
    real   period_ns;
-@@ -198,6 +202,19 @@
+@@ -198,6 +202,20 @@
    longint bundle_end_cycle;
    longint first_bundle_cycle;
    longint disabled_slot_cycle;
@@ -36,10 +36,11 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
 +  int    held_empty_beats [0:SLOT_MAX];
 +  int    channel_wait_slot;
 +  int    channel_wait_for;
++  int    reloads_cancelled;
    longint cycle;
    int    idle_cycles;
    int    stall_left;
-@@ -219,7 +236,8 @@
+@@ -219,7 +237,8 @@
    endfunction
  
    task automatic fail(input string message);
@@ -49,7 +50,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
      $error("%s", message);
      $finish;
    endtask
-@@ -592,6 +610,10 @@
+@@ -592,6 +611,10 @@
          k++;
        slot_first_llr[s] = k;
      end
@@ -60,7 +61,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
  
      // beat of each LLR entry within its carrier's symbol
      for (k = 0; k < llr_count; k++)
-@@ -633,7 +655,7 @@
+@@ -633,7 +656,7 @@
  
    // coverage the run needs from its case
    task automatic check_case_content();
@@ -69,7 +70,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
        "mods": begin
          bit seen [4][4];
          foreach (seen[m, l])
-@@ -737,6 +759,35 @@
+@@ -737,6 +760,35 @@
          if (slot_count < 4)
            fail($sformatf("case %s needs at least 4 slots", case_name));
        end
@@ -98,14 +99,14 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
 +        if (slot_count < 2)
 +          fail($sformatf("case %s needs at least 2 slots", case_name));
 +      end
-+      "reset_reload": begin
++      "reset_reload", "reload_cancel": begin
 +        if (slot_count < 12)
 +          fail($sformatf("case %s needs at least 12 slots", case_name));
 +      end
        default: begin
        end
      endcase
-@@ -820,7 +871,7 @@
+@@ -820,7 +872,7 @@
        write_config(cfg_mem[k][43:32], cfg_mem[k][31:0]);
        mirror[reg_index(cfg_mem[k][43:32])] = cfg_mem[k][31:0];
      end
@@ -114,7 +115,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
        apply_refused_symbols(slot, (slot == 1) ? 32'd0 : 32'd15);
      if (slot_refused[slot])
        apply_refused(slot);
-@@ -969,9 +1020,11 @@
+@@ -969,9 +1021,11 @@
      bit lost;
      applied = 0;
      slot_first = 0;
@@ -127,7 +128,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
      end else begin
        fork
          apply_config(0);
-@@ -984,9 +1037,12 @@
+@@ -984,9 +1038,12 @@
        if (seq > applied) begin
          s_ch_tvalid = 1'b0;
          for (int s = applied + 1; s <= seq; s++) begin
@@ -142,7 +143,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
              apply_with_apb_reset(s, apply_edges[s - 1], s == 1);
          end
          applied = seq;
-@@ -999,12 +1055,34 @@
+@@ -999,12 +1056,34 @@
            core_step(1 + int'(random_ch[15:8]) % 12);
          end
        end
@@ -177,7 +178,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
        if ((i - slot_first) % 9 == 8)
          check_engine_rate(i);
  
-@@ -1029,9 +1107,17 @@
+@@ -1029,9 +1108,17 @@
      s_ch_tvalid = 1'b0;
    endtask
  
@@ -196,7 +197,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
        while (disabled_slot_cycle < 0
               || cycle < disabled_slot_cycle + longint'(ENGINE_LIMIT_CYCLES + HALF_RELEASE_CYCLES))
          @(posedge clk);
-@@ -1044,6 +1130,9 @@
+@@ -1044,6 +1131,9 @@
          end
        end
        iq_index = i;
@@ -206,7 +207,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
        s_iq_tvalid = 1'b1;
        s_iq_tdata = iq_mem[i][255:0];
        s_iq_tuser = iq_mem[i][276:256];
-@@ -1054,7 +1143,6 @@
+@@ -1054,7 +1144,6 @@
  
        // weights of a slot cannot be complete before its last channel beat,
        // except for the slots that a core reset has the block discard
@@ -214,7 +215,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
        if (!rst_n) begin
          if (resync_pending)
            $display("core reset %0d: IQ beat %0d lost in the reset", core_resets, i);
-@@ -1069,6 +1157,15 @@
+@@ -1069,6 +1158,15 @@
                           i, seq, core_resets));
          else if (early_beats > 2)
            fail($sformatf("IQ beat %0d of case slot %0d accepted before the last channel beat of its slot", i, seq));
@@ -230,7 +231,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
        end
        #(period_ns * 0.2);
      end
-@@ -1289,6 +1386,92 @@
+@@ -1289,6 +1387,92 @@
      end
    end
  
@@ -323,7 +324,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
    // watchdogs
    always @(posedge clk) begin
      cycle++;
-@@ -1440,6 +1623,10 @@
+@@ -1440,6 +1624,10 @@
    task automatic scenario_core_stall();
      int stalled;
      int waited;
@@ -334,7 +335,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
      wait_llr_index((slot_first_llr[1] + slot_first_llr[2]) / 2);
      llr_hold = 1'b1;
      stalled = 0;
-@@ -1500,6 +1687,281 @@
+@@ -1500,6 +1688,309 @@
      $display("APB reset in mid-traffic at LLR beat %0d", exp_index);
    endtask
  
@@ -524,15 +525,19 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
 +
 +  // APB reset during the reload
 +  // A core reset in the middle of a slot's channel beats, and after it an APB
-+  // reset first sampled low at APB edge 3, 4 or 5 after rst_n rose, while the
-+  // core reloads its set. The APB reset comes after the core reset, so the core
-+  // must discard up to the end of the slot, whether the reload was committed
-+  // before the APB reset or cancelled by it and applied again.
++  // reset first sampled low at APB edge 3, 4 or 5 after rst_n rose (1 or 2 in
++  // case reload_cancel), while the core reloads its set. The APB reset comes
++  // after the core reset, so the core must discard up to the end of the slot,
++  // whether the reload was committed before the APB reset or cancelled by it
++  // and applied again. The interface names no edge that divides the two, so
++  // STATUS tells which it was. A cancelled reload leaves the core waiting, with
++  // the streams held from the rise of rst_n, until software applies a set.
 +  task automatic core_reset_in_reload(input int slot, input int apb_edge);
 +    logic [31:0] data;
 +    logic error;
 +    bit committed;
 +    string outcome;
++    real rise_ns;
 +    apb_lock();
 +    resync_pending = 1'b1;
 +    core_resets++;
@@ -545,6 +550,8 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
 +      @(posedge clk);
 +    #(period_ns * 0.4);
 +    rst_n = 1'b1;
++    rise_ns = $realtime;
++    first_take_ns = -1.0;
 +    $display("core reset %0d ports (valid, ready):%s", core_resets, reset_ports);
 +
 +    repeat (apb_edge - 1)
@@ -568,8 +575,14 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
 +      committed = data[1];
 +    end
 +    outcome = committed ? "committed before it" : "cancelled";
-+    if (!committed)
++    if (!committed) begin
++      reloads_cancelled++;
++      if (first_take_ns >= 0.0)
++        fail($sformatf("core reset %0d: %s beat taken %.1f ns after rst_n rose, although the APB reset cancelled the reload",
++                       core_resets, first_take, first_take_ns - rise_ns));
 +      core_waits = 1'b1;
++      expect_core_waiting($sformatf("core reset %0d, reload cancelled by the APB reset", core_resets), 0, mirror[0]);
++    end
 +    restore_working_set();
 +    write_ok(ADDR_CTRL, 32'h1);
 +    poll_ctrl_idle("APPLY after an APB reset in the reload");
@@ -579,11 +592,12 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
 +    apb_unlock();
 +  endtask
 +
-+  task automatic scenario_reset_reload();
-+    int apb_edges [3] = '{3, 4, 5};
++  task automatic scenario_reset_reload(input bit cancel);
++    int apb_edges [3];
 +    int slot;
 +    int first;
 +    int last;
++    apb_edges = cancel ? '{1, 2, 1} : '{3, 4, 5};
 +    slot = 1;
 +    foreach (apb_edges[k]) begin
 +      if (slot + 1 >= slot_count)
@@ -608,15 +622,30 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
 +    fork
 +      channel_driver();
 +      iq_driver();
-+      scenario_reset_reload();
++      scenario_reset_reload(1'b0);
 +    join
++    finish_case();
++  endtask
++
++  // reloads cancelled by the APB reset
++  task automatic case_reload_cancel();
++    start_case("reload_cancel");
++    reloads_cancelled = 0;
++    fork
++      channel_driver();
++      iq_driver();
++      scenario_reset_reload(1'b1);
++    join
++    if (reloads_cancelled == 0)
++      fail("no reload was cancelled by its APB reset");
++    $display("case %s: %0d of %0d reloads cancelled by the APB reset", case_name, reloads_cancelled, core_resets);
 +    finish_case();
 +  endtask
 +
    task automatic scenario();
      case (test_name)
        "core_reset": scenario_core_reset();
-@@ -1956,6 +2418,20 @@
+@@ -1956,6 +2447,21 @@
      bundle_end_cycle = 0;
      first_bundle_cycle = -1;
      disabled_slot_cycle = -1;
@@ -630,6 +659,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
 +    clear_slot_cycles();
 +    channel_wait_slot = -1;
 +    channel_wait_for = 0;
++    reloads_cancelled = 0;
 +    slot_serial = -1;
 +    rows_checked = 0;
 +    rows_shared = 0;
@@ -637,7 +667,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
      cycle = 0;
      idle_cycles = 0;
      stall_left = 0;
-@@ -2015,6 +2491,13 @@
+@@ -2015,6 +2521,13 @@
        @(posedge apb_pclk);
      #(APB_PERIOD_NS * 0.27);
      apb_presetn = 1'b1;
@@ -651,7 +681,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
      if (test_name != "registers")
        core_reset_set(1'b1);
  
-@@ -2024,8 +2507,19 @@
+@@ -2024,8 +2537,20 @@
      end
      else
        run_traffic();
@@ -659,6 +689,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
 +      "cfgchange": case_empty_slot("empty_qpsk");
 +      "mods": case_empty_slot("empty_64qam");
 +      "smoke": case_empty_iq();
++      "codeblocks": case_reload_cancel();
 +      "core_reset": case_reset_both();
 +      "apb_reset": case_reset_reload();
 +      default: begin
@@ -701,7 +732,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  # cases
  
  def case_smoke():
-@@ -300,8 +313,73 @@
+@@ -300,8 +313,85 @@
                      "correct tlast.", plans, tlast_flips=flips)
  
  
@@ -769,14 +800,26 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +                    "beats of a slot do not depend on other slots.", plans)
 +
 +
++def case_reload_cancel():
++    c0 = carrier(MOD_16QAM, 2, 20, 2, (0, 0, 8, 8))
++    c1 = carrier(MOD_16QAM, 2, 20, 2, (0, 0, 8, 8))
++    cfg = slot_cfg(1, c0, c1, off())
++    plans = [SlotPlan(cfg.copy(), number % 8) for number in range(12)]
++    return CaseSpec("reload_cancel", 117, "The traffic of reset_reload with other data, for core "
++                    "resets in the middle of a slot's channel beats, each followed by an APB reset "
++                    "early enough in the reload to cancel it, so that the core waits until "
++                    "software applies the set again.", plans)
++
++
  CASES = [case_smoke, case_workload, case_mods, case_cfgchange, case_codeblocks, case_pair3,
 -         case_backpressure, case_reset, case_core_reset, case_tlasterr, case_qam256]
 +         case_backpressure, case_reset, case_core_reset, case_tlasterr, case_qam256,
-+         case_empty_qpsk, case_empty_64qam, case_reset_both, case_reset_reload, case_empty_iq]
++         case_empty_qpsk, case_empty_64qam, case_reset_both, case_reset_reload, case_empty_iq,
++         case_reload_cancel]
  
  
  # traffic
-@@ -335,9 +413,12 @@
+@@ -335,9 +425,12 @@
          user = model.ch_tuser(slot, c, b, index == len(order) - 1)
          ch.extend((tdata, user, int(beat == 8)) for beat, tdata in enumerate(beats))
  
@@ -790,7 +833,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
              carrier_cfg = cfg.carriers[c]
              for b in carrier_cfg.bundles():
                  prbs = model.bundle_prbs(b)
-@@ -363,8 +444,14 @@
+@@ -363,8 +456,14 @@
      return "%0*x" % ((bits + 3) // 4, value)
  
  
@@ -806,7 +849,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      for c in range(model.CARRIERS):
          cc = cfg.carriers[c]
          if not cc.enable:
-@@ -395,24 +482,31 @@
+@@ -395,24 +494,31 @@
                      "bits [255:220]) carry random data.")
          info.append("")
  
@@ -847,7 +890,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
          for stream, flip_seq, index in spec.tlast_flips:
              if flip_seq != seq:
-@@ -444,10 +538,21 @@
+@@ -444,10 +550,21 @@
          if refused:
              info.extend("  " + line for line in slot_summary(plan.cfg))
              info.append("  the slot runs on the set applied before:")

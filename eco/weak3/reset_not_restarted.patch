@@ -1,4 +1,4 @@
-Weaker copy of the ECO 3 RTL patch: the record of an APB reset kept from one core reset to the next (make eco3-bench-weak; must fail: core_reset core_stall apb_reset)
+Weaker copy of the ECO 3 RTL patch: the record of an APB reset kept from one core reset to the next (make eco3-bench-weak; must fail: core_reset core_stall apb_reset codeblocks)
 --- a/rtl/ulrx_channel_in.sv
 +++ b/rtl/ulrx_channel_in.sv
 @@ -121,8 +121,6 @@

@@ -1,4 +1,4 @@
-Weaker copy of the ECO 3 RTL patch: the APB reset taken over the whole core reset and after it until a set is committed (make eco3-bench-weak; must fail: apb_reset)
+Weaker copy of the ECO 3 RTL patch: the APB reset taken over the whole core reset and after it until a set is committed (make eco3-bench-weak; must fail: apb_reset codeblocks)
 --- a/rtl/ulrx_channel_in.sv
 +++ b/rtl/ulrx_channel_in.sv
 @@ -121,6 +121,8 @@
