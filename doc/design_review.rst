@@ -924,7 +924,7 @@ findings are G-01 to G-14. Their status is from the runs named.
        carrier and reads only its own bundles.
      - Bench cases A and B (a slot without carrier between two slots on the
        same halves)
-     - passed in cases A and B (``make eco3-bench``, working tree of commit 04568c9); no assertion checks that the engine never writes a half in use
+     - passed: the bench's ownership check finds every weight row written into its slot's half, or for a slot without carrier into a free half or one that a newer slot holds, and every row read from a half held by a slot with carriers, in all 13 runs; two weaker RTL copies fail it (``make eco3-bench``, ``make eco3-bench-weak``, commit d4fc8dc); the SINR store's writes are not checked
    * - G-02
      - The plan named no bench patch, so the sign-off bench could pass on the
        RTL of release 1.3.
@@ -932,7 +932,7 @@ findings are G-01 to G-14. Their status is from the runs named.
      - The bench patch ``eco/eco3_bench.patch`` carries cases A to D and case C
        at power-up; on ECO 1's RTL each must fail.
      - ``make eco3-bench-eco1-rtl``
-     - passed: on ECO 1's RTL exactly the five runs with a new case fail, each on its case (``make eco3-bench-eco1-rtl``, commit 90a7c5d)
+     - passed: on ECO 1's RTL exactly the six runs with a new case of the reset or slot faults fail, each on its case (``make eco3-bench-eco1-rtl``, commit d4fc8dc)
    * - G-03
      - A net that drives only clock gates whose outputs are buffered again lies
        above the last buffer level by one reading, but is classed a leaf.
@@ -1028,7 +1028,7 @@ findings are G-01 to G-14. Their status is from the runs named.
      - The interface states that such a slot gives no LLRs; what becomes of
        IQ sent for it is left to the rules of "Slot numbers".
      - Bench cases A and B
-     - open: no case sends IQ for a slot without carrier
+     - passed: case ``empty_iq`` sends IQ for two slots without carrier, before and after the next slot's first channel beat, and the next slots give exactly their own LLRs (``make eco3-bench``, commit d4fc8dc); the case passes on ECO 1's RTL too
 
 The review worked through these parts and found no fault in them: the purpose
 of the fix for a slot without carrier, the accumulate-and-clear rule of the

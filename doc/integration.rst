@@ -62,6 +62,13 @@ Liberty arcs lie within 1.0 ps of routed timing at every corner, and the
 routed clock-to-output of ``apb_pslverr`` (rise) is release 1.2's at the
 typical and fast corners, 778.9 and 572.8 ps.
 
+In release 1.4's record run (fresh clone of commit afdec5d) the views' check
+passed again with the same figures, and sign-off passed every check of ECO 3's
+layout but one goal of the ECO itself: 95 nets routed again against at most 90,
+since the detailed router moved 11 neighbouring wires. That goal concerns the
+size of the change, not the block's behaviour or timing, but it leaves release
+1.4 not signed off until it is resolved.
+
 Release 1.3
 -----------
 

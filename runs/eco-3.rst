@@ -257,20 +257,57 @@ On the layout of the second attempt (working tree of commit 2ee54c8):
 Tests
 -----
 
-``make eco3-bench``: all 13 runs pass on the patched copy. ``make
-eco3-bench-eco1-rtl``: exactly the five runs that carry a new case fail on ECO
-1's RTL, each on its case::
+The test targets were run in the working tree of commit d4fc8dc; ``make
+eco3-model`` passes, with 17 cases matching the model. ``make eco3-bench``: all
+13 runs pass on the patched copy. ``make eco3-bench-eco1-rtl``: exactly the six
+runs that carry a new case of the reset
+or slot faults fail on ECO 1's RTL, each on its case::
 
-    cfgchange   FAIL  BENCH FAIL cfgchange: case empty_qpsk: IQ beat 66 of case slot 2 accepted before the last channel beat of its slot
     mods        FAIL  BENCH FAIL mods: case empty_64qam: IQ beat 258 of case slot 2 accepted before the last channel beat of its slot
     core_reset  FAIL  BENCH FAIL core_reset: case reset_both: LLR beat 0 (case slot 0, beat 0 of its symbol) mismatch
     core_stall  FAIL  BENCH FAIL core_stall: case powerup_apb_first: LLR beat 0 (case slot 0, beat 0 of its symbol) mismatch
     apb_reset   FAIL  BENCH FAIL apb_reset: case reset_reload: IQ beat 101 of case slot 0 accepted after core reset 1 while no half is open
+    cfgchange   FAIL  BENCH FAIL cfgchange: case empty_qpsk: IQ beat 66 of case slot 2 accepted before the last channel beat of its slot
+    codeblocks  FAIL  BENCH FAIL codeblocks: case reload_cancel: IQ beat 101 of case slot 0 accepted after core reset 1 while no half is open
 
-``make eco3-bench-weak``: each of the four weaker copies of the RTL patch fails
+Three additions followed the first runs, for review findings G-14 and G-01 and
+for a reload that an APB reset cancels:
+
+- Case ``empty_iq`` (in the smoke run) sends IQ for two slots without carrier,
+  once ahead of the next slot's first channel beat and once after it. The model
+  now matches the whole IQ stream to slots by the three rules of "Slot numbers"
+  (``match_iq``), and the 15 earlier cases come out of it byte for byte as
+  before. The bench fails a run if more than two such beats are accepted before
+  the next slot with carriers has sent its first channel beat. The case passes
+  on ECO 1's RTL as well, where the slot without carrier holds its half and its
+  IQ waits in the same way, so it is not a test of the fix.
+- A bench check of half ownership numbers every slot that the channel input
+  starts and requires each weight row that the store writes to land in the half
+  that its slot holds, and each row that the equalizer reads to come from a half
+  held by a slot with carriers. A slot without carrier holds no half, and its
+  rows may land in a free half or in one that a newer slot holds, since the
+  engine writes them before any row of that slot; in ``empty_iq`` 4 rows of
+  slot 3 land in half 1 while slot 4 holds it.
+- Case ``reload_cancel`` (in the codeblocks run) has case D's traffic with the
+  APB reset first sampled low at APB edges 1, 2 and 1 after ``rst_n`` rises, so
+  that the APB reset cancels every reload. For a cancelled reload the bench
+  requires that no beat was taken since ``rst_n`` rose, reads STATUS and CTRL at
+  0 twenty times with the ports held, applies the set again, and checks the
+  next slot whole.
+
+``make eco3-bench-weak``: each of the six weaker copies of the RTL patch fails
 every run it names (``empty_slot_last_sent``: cfgchange, mods;
 ``reset_last_edge``: core_reset, core_stall; ``reset_not_restarted``:
-core_reset, core_stall, apb_reset; ``reset_until_commit``: apb_reset).
+core_reset, core_stall, apb_reset, codeblocks; ``reset_until_commit``:
+apb_reset, codeblocks; ``half_start_held``, a slot started on a half that an
+older slot holds: workload, mods, core_reset, cfgchange, qam256;
+``half_release_iq_done``, a half freed once its IQ is done: every traffic run).
+The last two must fail through the ownership check, whose message the target
+requires. Each new check was also seen to fail once on a scratch change: the
+IQ hold check on a decompressor that discards a beat while no half is open,
+the model test on a matcher by slot number alone, and the reload checks on a
+channel input that takes beats without a committed set and on a reload retried
+with the reset values.
 
 CI
 --
@@ -293,8 +330,19 @@ Not run or not met
   beat after the resets (0x080) matches.
 - Case B's window on ECO 1's RTL is about 80 cycles by construction; case A's
   covers all of the next slot's IQ.
-- In case D every reload committed before the APB reset, so a reload that the
-  APB reset cancels is not exercised.
+- The interface gives no APB edge at which a reload is cancelled rather than
+  committed, so the bench reads the outcome from STATUS; that this RTL cancels
+  at edges 1 and 2 and commits at 3 to 5 is observed, and ``reload_cancel``'s
+  check that at least one reload was cancelled rests on it.
+- The ownership check covers weight rows, not the SINR store's writes. It
+  follows the channel input's own held flag, so a half freed too early is
+  caught through the read check only. The RTL frees a half once the slot's
+  last LLR beat is formed; the beats in the output buffer read no configuration
+  again, so nothing differs at the ports from the interface's "until its last
+  LLR has left".
+- The IQ hold check counts from the next slot's first channel beat at the port,
+  while the half opens when that beat leaves the input buffer; the interface
+  gives no bound on how long IQ may be held after the half opens.
 - The shared-reset flag is unknown at power-up until the synchronized APB reset
   reaches the core; the four-state reset check passes although its own
   power-up breaks the interface's order, because it applies no set.

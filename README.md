@@ -75,8 +75,8 @@ the specification's uncertainty.
 | Throughput | 350 M RE/s (one RE in 4 cycles), 275 needed | 350.1 M RE/s on the workload; 256QAM at 4 layers on every carrier at exactly 4 cycles an RE | sign-off `bench`; bench run qam256 |
 | Latency, read to first LLR | 15 cycles | 14, 15 with a pair-3 stall; 15 in pair3's worst case | design assertion in every bench run |
 | Ports during a core reset | no transfer while the logic behind the port is in reset | met | bench runs core_reset, core_stall |
-| Reset of both domains | the first slot taken whole when the APB domain was in reset at some edge of the core reset, and framing kept when it was not | met in cases C, C at power-up and D | bench runs core_reset, core_stall, apb_reset (`make eco3-bench`) |
-| Slot without carrier | no LLRs, its half released at once | met in cases A and B | bench runs cfgchange, mods (`make eco3-bench`) |
+| Reset of both domains | the first slot taken whole when the APB domain was in reset at some edge of the core reset, and framing kept when it was not | met in cases C, C at power-up and D, and with reloads that the APB reset cancels | bench runs core_reset, core_stall, apb_reset, codeblocks (`make eco3-bench`, commit `d4fc8dc`) |
+| Slot without carrier | no LLRs, its half released at once | met in cases A and B, and with IQ sent for such slots; every weight row lands in its slot's half | bench runs cfgchange, mods, smoke and the ownership check in every run (`make eco3-bench`, commit `d4fc8dc`) |
 | Configuration out of range | refused at APPLY | met: SYMBOLS 0 and 15, COUNT 0, FIRST + COUNT above 69 refused with `apb_pslverr`, the slot runs on the previous set | bench runs cfgchange, registers; register unit bench |
 | APB reset edge by edge | as the interface states | met: write and APPLY at the first and second edge, access in the first cycle after | bench runs apb_reset, registers |
 | SLVT share | 32% of instances | 9.9% of 128,091 | `scripts/vt_share.py` |
@@ -158,9 +158,11 @@ Open:
   four-state reset check passes although its own power-up breaks that order,
   because it applies no set.
 - The decompressor's empty-slot skip is no longer reached after ECO 3 and stays
-  in the RTL; no assertion checks that the weight engine never writes a half in
-  use (review finding G-01), and no bench case sends IQ for a slot without
-  carrier (G-14).
+  in the RTL. The bench's check of half ownership covers weight rows, not the
+  SINR store's writes. Case `empty_iq` (IQ for slots without carrier) passes on
+  ECO 1's RTL too. The interface gives no APB edge at which a reload is
+  cancelled rather than committed, so case `reload_cancel` rests on this RTL's
+  observed edges (cancelled at 1 and 2, committed at 3 to 5).
 - The reference model does not reproduce the two first LLR beats that the
   report of the slot-without-carrier and reload faults gave (f4eefd02f80312f9
   and 0404050502fc0208), whose traffic is not known; the new cases check their
@@ -214,8 +216,9 @@ stage with the check of its new shapes, the stage on a via stack moved onto a
 reserved M6 line and on one added over a signal wire (which must stop it or fail
 the check), and sign-off's frozen check of ECO 2's layout, and for ECO 3 the
 patched copy, sign-off's function checks of `ulrx_eco3`, every bench run on the
-patched copy, the five new cases on ECO 1's RTL (each must fail), the four
-weaker copies of the RTL patch in `eco/weak3/` (each must fail its runs), the
+patched copy, the six new cases of the faults on ECO 1's RTL (each must fail),
+the six weaker copies of the RTL patch in `eco/weak3/` (each must fail its
+runs), the
 model and reset checks, the rule check on ECO 2's layout (which must fail and
 lists the low trunks), the gate patch and its run on a netlist without the
 change (which must find nothing), the stage and its runs on a moved start cell
