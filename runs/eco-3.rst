@@ -156,7 +156,7 @@ Cells added, moved, removed     0, 0, 0                         32, 0, 0 (none r
 Nets routed again               1 (VDD)                         95
 =============================== =============================== ===============================
 
-The whole sign-off of this layout came with the record run below.
+The whole sign-off of this layout came with the record and release runs below.
 
 Sign-off: record run
 --------------------
@@ -222,6 +222,29 @@ Router violations, DRC          0, 0                         0, 0
 Coverage, lines / branches      99.5% / 98.8%                99.4% / 98.7%
 Mutants, all / control          96.7% / 95.0%                96.7% / 90.0%
 =============================== ============================ ============================
+
+Sign-off: release run
+---------------------
+
+``make signoff SIGNOFF_ARGS=--release`` with HOME unset, in a second fresh clone
+(of commit 4f48c1a, which adds the record run's rows) with an empty build
+folder, 8 checks at a time::
+
+    SIGNOFF PASS ulrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ulrx_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ulrx_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    FAIL  goals        7 of 8 items passed, 0 s
+            fail nets_rerouted: 95 (at most 90) [open: 95 of at most 90: ...]
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL ulrx_eco3 (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+A release run takes no pending item, so the listed miss that the record run
+showed as open fails ``ulrx_eco3`` here, and ``make signoff`` ends with a
+failure. Every other check of the four configurations passed, the record check
+passed 19 of 19 in each, and every figure of the four reports equals the
+record run's. The run began at 02:42; the sign-offs ended at 03:30, 04:09,
+04:49 and 05:27, slower than the record run's because the bench targets ran
+beside them.
 
 Proof of the routed netlist
 ---------------------------

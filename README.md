@@ -17,7 +17,7 @@ unit, every memory outlined and named, I/O pins as ticks on their edges, fill
 left out. It differs from release 1.3's picture in 59 of its 410,400 pixels,
 where ECO 3's 32 gates stand in the channel input, since no start cell moves.
 
-**Release 1.4 is not signed off: its record run passes every check but one
+**Release 1.4 is not signed off: its release run passes every check but one
 listed goal of ECO 3.** Release 1.4 is ECO 3 on the routed layout of release
 1.3 (ECO 2), with the RTL of release 1.1 unchanged and the change carried by
 patches in `eco/` (plan section "ECO 3", record `runs/eco-3.rst`):
@@ -41,13 +41,17 @@ open on its one listed miss, 95 nets routed again against a goal of at most 90
 aside by a track or a layer. Every project check passed on ECO 3's layout in
 the same run. The new bench cases fail on ECO 1's RTL and pass on the patched
 copy, and the rule check with the corrected trunk class fails on release 1.3's
-layout and passes on ECO 3's. The release run (`--release` in a second fresh
-clone) is open.
+layout and passes on ECO 3's. The release run, `make signoff
+SIGNOFF_ARGS=--release` in a second fresh clone of commit `4f48c1a` (which adds
+the record run's rows), gave SIGNOFF PASS for `ulrx`, `ulrx_eco1` and
+`ulrx_eco2` and SIGNOFF FAIL for `ulrx_eco3` on that goal alone, since a release
+run takes no pending item; every figure of the four reports equals the record
+run's (record `runs/eco-3.rst`).
 
 Release 1.2 (ECO 1: a write to CTRL is refused while SYMBOLS lies outside 1 to
 14, ten gates on route-9) and release 1.3 (ECO 2: a VDD M8 strap that takes the
 static drop to 1.46%, within the block's share of 2.0%) are signed off as
-`ulrx_eco1` and `ulrx_eco2` in release 1.4's record run, as route-9 is as
+`ulrx_eco1` and `ulrx_eco2` in release 1.4's record and release runs, as route-9 is as
 `ulrx`. Both layouts miss the trunk rule with the corrected class (3 nets,
 27.2 um below M6), which ECO 3 mends, and release 1.2 drops 2.62% on VDD, over
 the block's share (records `runs/eco-1.rst` and `runs/eco-2.rst`).
@@ -56,9 +60,10 @@ the block's share (records `runs/eco-1.rst` and `runs/eco-2.rst`).
 
 Figures come from the record run of release 1.4 (fresh clone of commit
 `afdec5d`): ECO 3's layout as `ulrx_eco3` signed it, and the project's checks of
-that layout in the same run, unless the row names another run. The commits
-after `afdec5d` change the record, the tests, the review and integration
-documents and this README. Timing is sign-off's, on extracted parasitics with
+that layout in the same run, unless the row names another run. The release run
+(fresh clone of commit `4f48c1a`) gave the same sign-off figures digit for
+digit. The commits after `afdec5d` change `runs/signoff.csv`, the record, the
+tests, the review and integration documents and this README. Timing is sign-off's, on extracted parasitics with
 5% OCV, 10% on the typical-only SRAM views (so memory paths are estimates) and
 the specification's uncertainty.
 
@@ -140,10 +145,10 @@ corrected class (records `runs/eco-2.rst`, `runs/eco-3.rst`).
 
 Open:
 
-- Release 1.4 (ECO 3) is not signed off. Its record run gave SIGNOFF OPEN for
-  `ulrx_eco3`, on the goal below alone, and SIGNOFF PASS for the three other
-  configurations; its release run, `make signoff SIGNOFF_ARGS=--release` in a
-  second fresh clone, is open. Releases 1.2 and 1.3 miss the trunk rule with
+- Release 1.4 (ECO 3) is not signed off. Its record run gave SIGNOFF OPEN and
+  its release run SIGNOFF FAIL for `ulrx_eco3`, on the goal below alone, and
+  both gave SIGNOFF PASS for the three other configurations, so `make signoff`
+  ends with a failure. Releases 1.2 and 1.3 miss the trunk rule with
   the corrected class (3 nets, 27.2 um below M6), and release 1.2 drops 2.62%
   on VDD, over the block's share of 2.0%.
 - ECO 3's goal of at most 90 nets routed again is missed with 95, listed in
