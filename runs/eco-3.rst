@@ -246,6 +246,13 @@ record run's. The run began at 02:42; the sign-offs ended at 03:30, 04:09,
 04:49 and 05:27, slower than the record run's because the bench targets ran
 beside them.
 
+The project's checks on ECO 3's layout then passed again with the record run's
+figures, ending at 05:42: floorplan and scan (19,469 of 19,469 flops on 16
+chains), SLVT 9.9%, rules, clock (mean insertion 382.2 ps, skew 56.8, 38.3 and
+30.6 ps), the four-state reset check (4,039 output checks), the scan shift, the
+proof (EQUIVALENT, exit 0) and the views with their check. ``make signoff``
+ended with exit 2, from ``ulrx_eco3``'s verdict alone.
+
 Proof of the routed netlist
 ---------------------------
 

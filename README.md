@@ -46,7 +46,8 @@ SIGNOFF_ARGS=--release` in a second fresh clone of commit `4f48c1a` (which adds
 the record run's rows), gave SIGNOFF PASS for `ulrx`, `ulrx_eco1` and
 `ulrx_eco2` and SIGNOFF FAIL for `ulrx_eco3` on that goal alone, since a release
 run takes no pending item; every figure of the four reports equals the record
-run's (record `runs/eco-3.rst`).
+run's, and every project check on ECO 3's layout passed again (record
+`runs/eco-3.rst`).
 
 Release 1.2 (ECO 1: a write to CTRL is refused while SYMBOLS lies outside 1 to
 14, ten gates on route-9) and release 1.3 (ECO 2: a VDD M8 strap that takes the
