@@ -46,15 +46,18 @@ $(ECO3_SRC)/.patched: $(STAMPS)/eco3_src.sum
 # tests of the patch: every bench run on the patched copy, and the new cases on ECO 1's RTL, where each
 # must fail
 ECO3_NEW_CASES := empty_qpsk empty_64qam reset_both reset_reload powerup_apb_first reload_cancel
+# the check of weight-store half ownership, bound into the design in these runs only (the sign-off bench
+# reads the ports alone)
+ECO3_MONITOR := BENCH_EXTRA=$(CURDIR)/tests/eco3/half_monitor.sv
 eco3-bench: $(ECO3_SRC)/.patched
-	$(MAKE) -C $(ECO3_SRC) -f $(CURDIR)/tests/bench.mk bench BENCH_DIR=$(CURDIR)/$(ECO3)/bench
+	$(MAKE) -C $(ECO3_SRC) -f $(CURDIR)/tests/bench.mk bench BENCH_DIR=$(CURDIR)/$(ECO3)/bench $(ECO3_MONITOR)
 
 eco3-bench-sim4: $(ECO3_SRC)/.patched
 	$(MAKE) -C $(ECO3_SRC) -f $(CURDIR)/tools/tools.mk -f $(CURDIR)/tests/bench.mk bench-sim4 \
 	  BENCH_DIR=$(CURDIR)/$(ECO3)/bench
 
 eco3-bench-eco1-rtl: $(ECO3_SRC)/.patched
-	! $(MAKE) -C $(ECO3_BENCH_ONLY) -f $(CURDIR)/tests/bench.mk bench BENCH_DIR=$(CURDIR)/$(ECO3)/bench-eco1-rtl \
+	! $(MAKE) -C $(ECO3_BENCH_ONLY) -f $(CURDIR)/tests/bench.mk bench BENCH_DIR=$(CURDIR)/$(ECO3)/bench-eco1-rtl $(ECO3_MONITOR) \
 	  > $(ECO3)/bench-eco1-rtl.log 2>&1
 	grep FAIL $(ECO3)/bench-eco1-rtl.log
 	for case in $(ECO3_NEW_CASES); do \
@@ -74,7 +77,7 @@ eco3-bench-weak: $(ECO3_SRC)/.patched
 	  [ -n "$$must" ] || { echo "eco3-bench-weak: $$name: no run named to fail"; exit 1; }; \
 	  rm -rf $$dir; mkdir -p $$dir; cp -r $(addprefix $(ECO3_SRC)/,$(ECO_COPIED)) $$dir/; \
 	  patch -s -p1 -d $$dir < $$patch || exit 1; \
-	  $(MAKE) --no-print-directory -C $$dir -f $(CURDIR)/tests/bench.mk bench BENCH_DIR=$(CURDIR)/$$dir/bench \
+	  $(MAKE) --no-print-directory -C $$dir -f $(CURDIR)/tests/bench.mk bench BENCH_DIR=$(CURDIR)/$$dir/bench $(ECO3_MONITOR) \
 	    BENCH_RUNS="$$must" > $$dir/bench.log 2>&1; \
 	  echo "$$name (must fail: $$must):"; \
 	  for run in $$must; do \

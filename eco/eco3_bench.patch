@@ -231,100 +231,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
        end
        #(period_ns * 0.2);
      end
-@@ -1289,6 +1387,92 @@
-     end
-   end
- 
-+  // weight-store halves
-+  // Every slot that the channel input starts takes a serial number, and each
-+  // bundle in the engine carries that of its slot. A weight row must land in
-+  // the half that its slot holds. A slot without carrier holds none, so its
-+  // rows may land in a free half or in one that a newer slot holds, because the
-+  // engine writes them before any row of that slot. The store writes a row two
-+  // edges after the engine gives it. The equalizer reads only a half that a
-+  // slot with carriers holds.
-+  int slot_serial;
-+  int framed_serial;
-+  int engine_serial;
-+  int start_serial [2];
-+  int half_owner [2];
-+  bit serial_empty [int];
-+  int serial_number [int];
-+  int row_serials [$];
-+  int rows_checked;
-+  int rows_shared;
-+  int rows_read;
-+
-+  function automatic string describe_serial(input int serial);
-+    if (serial < 0)
-+      return "no slot";
-+    return $sformatf("slot start %0d (slot number %0d, %s)", serial, serial_number[serial],
-+                     serial_empty[serial] ? "no carrier" : "with carriers");
-+  endfunction
-+
-+  task automatic check_row(input int serial, input logic [10:0] row);
-+    int half;
-+    int owner;
-+    half = (row >= 11'd896) ? 1 : 0;
-+    owner = half_owner[half];
-+    rows_checked++;
-+    if (owner == serial && serial >= 0)
-+      return;
-+    if (serial >= 0 && serial_empty[serial] && (owner < 0 || owner > serial)) begin
-+      if (owner >= 0)
-+        rows_shared++;
-+      return;
-+    end
-+    fail($sformatf("weight row %0d of %s lands in half %0d, held by %s", row, describe_serial(serial), half,
-+                   describe_serial(owner)));
-+  endtask
-+
-+  always @(posedge clk) begin
-+    if (dut.u_channel_in.rst) begin
-+      framed_serial = -1;
-+      engine_serial = -1;
-+      start_serial = '{-1, -1};
-+      half_owner = '{-1, -1};
-+      row_serials.delete();
-+    end else begin
-+      if (dut.u_weight_store.write_pending) begin
-+        if (row_serials.size() == 0)
-+          fail($sformatf("bench error, weight row %0d written with no row given by the engine",
-+                         dut.u_weight_store.write_row_held));
-+        check_row(row_serials.pop_front(), dut.u_weight_store.write_row_held);
-+      end
-+      if (dut.u_weight_engine.w_valid)
-+        row_serials.push_back(engine_serial);
-+      if (dut.u_weight_store.read_valid) begin
-+        int half;
-+        half = (dut.u_weight_store.read_row >= 11'd896) ? 1 : 0;
-+        rows_read++;
-+        if (half_owner[half] < 0 || serial_empty[half_owner[half]])
-+          fail($sformatf("weight row %0d read from half %0d, held by %s", dut.u_weight_store.read_row, half,
-+                         describe_serial(half_owner[half])));
-+      end
-+      if (dut.u_weight_engine.accept && dut.u_weight_engine.beat == 4'd0)
-+        engine_serial = framed_serial;
-+      for (int h = 0; h < 2; h++)
-+        if (!dut.u_channel_in.half_held[h])
-+          half_owner[h] = -1;
-+        else if (half_owner[h] < 0)
-+          half_owner[h] = start_serial[h];
-+      if (dut.u_channel_in.start_slot) begin
-+        slot_serial++;
-+        framed_serial = slot_serial;
-+        start_serial[dut.u_channel_in.start_half] = slot_serial;
-+        serial_number[slot_serial] = int'(dut.u_channel_in.head_user[2:0]);
-+        serial_empty[slot_serial] = !(dut.u_channel_in.cfg.carrier[0].enable || dut.u_channel_in.cfg.carrier[1].enable
-+                                      || dut.u_channel_in.cfg.carrier[2].enable);
-+      end
-+    end
-+  end
-+
-   // watchdogs
-   always @(posedge clk) begin
-     cycle++;
-@@ -1440,6 +1624,10 @@
+@@ -1440,6 +1538,10 @@
    task automatic scenario_core_stall();
      int stalled;
      int waited;
@@ -335,7 +242,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
      wait_llr_index((slot_first_llr[1] + slot_first_llr[2]) / 2);
      llr_hold = 1'b1;
      stalled = 0;
-@@ -1500,6 +1688,309 @@
+@@ -1500,6 +1602,309 @@
      $display("APB reset in mid-traffic at LLR beat %0d", exp_index);
    endtask
  
@@ -645,7 +552,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
    task automatic scenario();
      case (test_name)
        "core_reset": scenario_core_reset();
-@@ -1956,6 +2447,21 @@
+@@ -1956,6 +2361,17 @@
      bundle_end_cycle = 0;
      first_bundle_cycle = -1;
      disabled_slot_cycle = -1;
@@ -660,14 +567,10 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
 +    channel_wait_slot = -1;
 +    channel_wait_for = 0;
 +    reloads_cancelled = 0;
-+    slot_serial = -1;
-+    rows_checked = 0;
-+    rows_shared = 0;
-+    rows_read = 0;
      cycle = 0;
      idle_cycles = 0;
      stall_left = 0;
-@@ -2015,6 +2521,13 @@
+@@ -2015,6 +2431,13 @@
        @(posedge apb_pclk);
      #(APB_PERIOD_NS * 0.27);
      apb_presetn = 1'b1;
@@ -681,7 +584,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
      if (test_name != "registers")
        core_reset_set(1'b1);
  
-@@ -2024,8 +2537,20 @@
+@@ -2024,6 +2447,16 @@
      end
      else
        run_traffic();
@@ -697,11 +600,7 @@ diff -ruN a/tb/ulrx_tb.sv b/tb/ulrx_tb.sv
 +    endcase
      if (test_name == "workload" || test_name == "qam256")
        report_throughput();
-+    $display("weight rows checked against the half their slot holds: %0d written, %0d of them by slots without carrier in a half a newer slot holds, %0d read",
-+             rows_checked, rows_shared, rows_read);
      $display("FIGURE cycles %0d", cycle);
-     $display("BENCH PASS");
-     $finish;
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py

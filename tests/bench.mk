@@ -8,10 +8,13 @@ BENCH_RUNS := smoke workload mods backpressure core_reset core_stall apb_reset c
 BENCH_ARGS_backpressure := +seed=3
 BENCH_ARGS_cfgchange := +seed=5
 
+# BENCH_EXTRA: files built with the bench in a project run only, such as a
+# monitor bound into the design (never part of the sign-off bench)
+BENCH_EXTRA :=
 BENCH_FILES = rtl/ulrx_pkg.sv \
               $(filter-out rtl/ulrx_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
               $(sort $(wildcard tb/models/*.sv)) \
-              tb/ulrx_tb.sv
+              tb/ulrx_tb.sv $(BENCH_EXTRA)
 
 # one run: $(1) log folder, $(2) command, $(3) run name
 define bench_run
