@@ -924,7 +924,7 @@ findings are G-01 to G-14. Their status is from the runs named.
        carrier and reads only its own bundles.
      - Bench cases A and B (a slot without carrier between two slots on the
        same halves)
-     - passed: the bench's ownership check finds every weight row written into its slot's half, or for a slot without carrier into a free half or one that a newer slot holds, and every row read from a half held by a slot with carriers, in all 13 runs; two weaker RTL copies fail it (``make eco3-bench``, ``make eco3-bench-weak``, commit d4fc8dc); the SINR store's writes are not checked
+     - passed: the half-ownership monitor, bound into the design in the project's bench runs (not in the sign-off bench, which reads the ports alone), finds every weight row written into its slot's half, or for a slot without carrier into a free half or one that a newer slot holds, and every row read from a half held by a slot with carriers, in all 13 runs; two weaker RTL copies fail it (``make eco3-bench``, ``make eco3-bench-weak``, commit fd0ec34); the SINR store's writes are not checked
    * - G-02
      - The plan named no bench patch, so the sign-off bench could pass on the
        RTL of release 1.3.

@@ -311,8 +311,11 @@ for a reload that an APB reset cancels:
   the next slot with carriers has sent its first channel beat. The case passes
   on ECO 1's RTL as well, where the slot without carrier holds its half and its
   IQ waits in the same way, so it is not a test of the fix.
-- A bench check of half ownership numbers every slot that the channel input
-  starts and requires each weight row that the store writes to land in the half
+- A monitor of half ownership (``tests/eco3/half_monitor.sv``), bound into the
+  design in the project's bench runs (``make eco3-bench``,
+  ``eco3-bench-eco1-rtl`` and ``eco3-bench-weak``) and never built into the
+  sign-off bench, which reads the ports alone, numbers every slot that the
+  channel input starts and requires each weight row that the store writes to land in the half
   that its slot holds, and each row that the equalizer reads to come from a half
   held by a slot with carriers. A slot without carrier holds no half, and its
   rows may land in a free half or in one that a newer slot holds, since the
@@ -332,7 +335,7 @@ core_reset, core_stall, apb_reset, codeblocks; ``reset_until_commit``:
 apb_reset, codeblocks; ``half_start_held``, a slot started on a half that an
 older slot holds: workload, mods, core_reset, cfgchange, qam256;
 ``half_release_iq_done``, a half freed once its IQ is done: every traffic run).
-The last two must fail through the ownership check, whose message the target
+The last two must fail through the ownership monitor, whose message the target
 requires. Each new check was also seen to fail once on a scratch change: the
 IQ hold check on a decompressor that discards a beat while no half is open,
 the model test on a matcher by slot number alone, and the reload checks on a
@@ -364,7 +367,9 @@ Not run or not met
   committed, so the bench reads the outcome from STATUS; that this RTL cancels
   at edges 1 and 2 and commits at 3 to 5 is observed, and ``reload_cancel``'s
   check that at least one reload was cancelled rests on it.
-- The ownership check covers weight rows, not the SINR store's writes. It
+- The ownership monitor covers weight rows, not the SINR store's writes, and
+  runs in the project's bench runs only, so sign-off's mutant score is judged
+  without it and the four-state runs leave it out. It
   follows the channel input's own held flag, so a half freed too early is
   caught through the read check only. The RTL frees a half once the slot's
   last LLR beat is formed; the beats in the output buffer read no configuration

@@ -82,7 +82,7 @@ the specification's uncertainty.
 | Latency, read to first LLR | 15 cycles | 14, 15 with a pair-3 stall; 15 in pair3's worst case | design assertion in every bench run |
 | Ports during a core reset | no transfer while the logic behind the port is in reset | met | bench runs core_reset, core_stall |
 | Reset of both domains | the first slot taken whole when the APB domain was in reset at some edge of the core reset, and framing kept when it was not | met in cases C, C at power-up and D, and with reloads that the APB reset cancels | bench runs core_reset, core_stall, apb_reset, codeblocks (`make eco3-bench`, commit `d4fc8dc`) |
-| Slot without carrier | no LLRs, its half released at once | met in cases A and B, and with IQ sent for such slots; every weight row lands in its slot's half | bench runs cfgchange, mods, smoke and the ownership check in every run (`make eco3-bench`, commit `d4fc8dc`) |
+| Slot without carrier | no LLRs, its half released at once | met in cases A and B, and with IQ sent for such slots; every weight row lands in its slot's half | bench runs cfgchange, mods, smoke, and in every run of `make eco3-bench` the half-ownership monitor bound into the design (commit `fd0ec34`) |
 | Configuration out of range | refused at APPLY | met: SYMBOLS 0 and 15, COUNT 0, FIRST + COUNT above 69 refused with `apb_pslverr`, the slot runs on the previous set | bench runs cfgchange, registers; register unit bench |
 | APB reset edge by edge | as the interface states | met: write and APPLY at the first and second edge, access in the first cycle after | bench runs apb_reset, registers |
 | SLVT share | 32% of instances | 9.9% of 128,091 | `scripts/vt_share.py` |
@@ -164,8 +164,10 @@ Open:
   four-state reset check passes although its own power-up breaks that order,
   because it applies no set.
 - The decompressor's empty-slot skip is no longer reached after ECO 3 and stays
-  in the RTL. The bench's check of half ownership covers weight rows, not the
-  SINR store's writes. Case `empty_iq` (IQ for slots without carrier) passes on
+  in the RTL. The half-ownership monitor covers weight rows, not the SINR
+  store's writes, and runs in the project's bench runs only: the sign-off bench
+  reads the ports alone, so sign-off's mutants are judged without it, and the
+  four-state runs (`make eco3-bench-sim4`) leave it out. Case `empty_iq` (IQ for slots without carrier) passes on
   ECO 1's RTL too. The interface gives no APB edge at which a reload is
   cancelled rather than committed, so case `reload_cancel` rests on this RTL's
   observed edges (cancelled at 1 and 2, committed at 3 to 5).
@@ -222,7 +224,8 @@ stage with the check of its new shapes, the stage on a via stack moved onto a
 reserved M6 line and on one added over a signal wire (which must stop it or fail
 the check), and sign-off's frozen check of ECO 2's layout, and for ECO 3 the
 patched copy, sign-off's function checks of `ulrx_eco3`, every bench run on the
-patched copy, the six new cases of the faults on ECO 1's RTL (each must fail),
+patched copy with the half-ownership monitor (`tests/eco3/half_monitor.sv`)
+bound into the design, the six new cases of the faults on ECO 1's RTL (each must fail),
 the six weaker copies of the RTL patch in `eco/weak3/` (each must fail its
 runs), the
 model and reset checks, the rule check on ECO 2's layout (which must fail and
