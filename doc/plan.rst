@@ -1462,18 +1462,22 @@ whose driver is nearest. Logic gates take the SLVT flavour and inverters the
 LVT one, at the next drive strength where the library has one. Fillers and
 decaps within 4 um along the row and 1 um across it of each new gate give up
 their sites, and the legalizer, with the padding of rule 2 on every pin-dense
-cell, moves only the new gates around locked start cells. The nets that the patch touches and
-the clock trunks with wire below M6 lose their wires and are routed again, the
-trunks held to M6 and M7, and fill, parasitics, GDS and views follow as in the
-frozen flow. The rule check with the trunk class of section `Manufacturability
-rules`_ runs on the stage's layout, and the stage fails if it fails.
+cell, moves only the new gates around locked start cells. Before the gates go
+in, each clock trunk with wire below M6 loses only the pieces below M6 that lie
+away from its pins (the pin-access reach of the rule check, 0.5 um), keeps the
+rest of its wire, and is joined again on M6 and M7 in a detailed route of its
+own, which must end with no violation. The nets that the patch touches then
+lose their wires and are routed again, the trunks still held to M6 and M7, and
+fill, parasitics, GDS and views follow as in the frozen flow. The rule check
+with the trunk class of section `Manufacturability rules`_ runs on the stage's
+layout, and the stage fails if it fails.
 
 The targets, set from the gate patch and a trial of the stage before the layout
 run and held by goals of ``ulrx_eco3``, are 32 cells added, none moved, removed
 or resized, fill not counted, at most 90 nets routed again, and ECO 2's drop of
 at most 2.0% per rail. The trial routed 89 nets with no router violation, and
 its flow timing, extracted at the slow corner, was ECO 2's: setup +3.6 ps and
-hold +10.1 ps. Rerouting the three trunks changes wires only, so the frozen
+hold +10.1 ps. Mending the three trunks changes wires only, so the frozen
 clock tree (its cells, places and sinks) holds. The timing targets are those
 of release 1.3: setup slack of at least 0 and hold slack of at least +5 ps in
 both modes at every corner, port skew, core skew within 60 ps and an insertion

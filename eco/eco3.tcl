@@ -34,7 +34,7 @@ proc source_net {source} {
 # clock trunks
 # A trunk is every clock net that drives a clock buffer or inverter, whatever else it drives, and every
 # clock net that reaches no register, clock gate or memory. Trunks with wire below M6 away from their pins
-# are routed again, held to M6 and M7.
+# lose those pieces, and the router joins what is left on M6 and M7.
 proc eco_trunks {} {
     set trunks {}
     foreach net [[ord::get_db_block] getNets] {
@@ -64,6 +64,102 @@ foreach net $low_trunks {
     if {$net ni $trunks} { error "eco3: [$net getName] is listed as a trunk but is none" }
 }
 puts "eco3: trunk nets [llength $trunks], with wire below M6 [llength $low_trunks]"
+
+# trunk repair
+# A low trunk keeps its wire but for the pieces below M6 away from its pins, which are cut out, and the
+# detailed router joins what is left on M6 and M7 (the layers that the flow's hook holds trunks to) in a
+# route of its own before the gates go in. The rest of each trunk's wire, and the wires of other nets far
+# from the new gates, stay where they are as far as the router lets them.
+proc pin_boxes {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] { lappend boxes [$pin getBBox] }
+    }
+    return [lmap box $boxes {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+}
+
+proc near_pin {box pins reach} {
+    lassign $box x0 y0 x1 y1
+    foreach pin $pins {
+        lassign $pin px0 py0 px1 py1
+        if {$px0 - $reach <= $x0 && $x1 <= $px1 + $reach && $py0 - $reach <= $y0 && $y1 <= $py1 + $reach} { return 1 }
+    }
+    return 0
+}
+
+# pieces of a wire, each a segment, a via or a patch: {kind layer type values layers box}
+proc wire_pieces {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set pieces {}
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_PATH} {
+            set layer [$decoder getLayer]
+            set type [$decoder getWireType]
+            set last {}
+        } elseif {$op == $odb::dbWireDecoder_POINT} {
+            set point [$decoder getPoint]
+            if {$last ne {}} {
+                lassign [concat $last $point] x0 y0 x1 y1
+                set half [expr {[$layer getWidth] / 2}]
+                set box [list [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
+                lappend pieces [list segment $layer $type [concat $last $point] [list [$layer getName]] $box]
+            }
+            set last $point
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            set via [$decoder getTechVia]
+            lassign $last x y
+            set cut [$via getBBox]
+            set box [list [expr {$x + [$cut xMin]}] [expr {$y + [$cut yMin]}] [expr {$x + [$cut xMax]}] [expr {$y + [$cut yMax]}]]
+            set ends [list [$via getBottomLayer] [$via getTopLayer]]
+            lappend pieces [list via $layer $type [concat $last [list $via]] [lmap end $ends {$end getName}] $box]
+            set layer [lindex $ends [expr {[lindex $ends 0] eq $layer}]]
+        } elseif {$op == $odb::dbWireDecoder_RECT} {
+            lassign [concat $last [$decoder getRect]] x y dx0 dy0 dx1 dy1
+            set box [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+            lappend pieces [list rect $layer $type [concat $last [list $dx0 $dy0 $dx1 $dy1]] [list [$layer getName]] $box]
+        } else {
+            error "eco3: wire code $op of [[$wire getNet] getName] is not handled"
+        }
+    }
+    return $pieces
+}
+
+# the rule check takes a piece below M6 within this reach of one of the net's own pins for pin access
+set pin_reach [expr {round(0.5 * $dbu)}]
+proc cut_low_wire {net} {
+    set pins [pin_boxes $net]
+    set kept {}
+    set pieces [wire_pieces [$net getWire]]
+    foreach piece $pieces {
+        lassign $piece kind layer type values layers box
+        if {[lsearch -regexp $layers {^M[1-5]$}] >= 0 && ![near_pin $box $pins $::pin_reach]} continue
+        lappend kept $piece
+    }
+    odb::dbWire_destroy [$net getWire]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    foreach piece $kept {
+        lassign $piece kind layer type values
+        $encoder newPath $layer $type
+        $encoder addPoint {*}[lrange $values 0 1]
+        switch $kind {
+            segment { $encoder addPoint {*}[lrange $values 2 3] }
+            via { $encoder addTechVia [lindex $values 2] }
+            rect { $encoder addRect {*}[lrange $values 2 5] }
+        }
+    }
+    $encoder end
+    puts "eco3: [$net getName]: [expr {[llength $pieces] - [llength $kept]}] of [llength $pieces] wire pieces cut"
+}
+
+set ::trunk_nets [lmap net $trunks {$net getName}]
+step_hook before_detailed_route
+foreach net $low_trunks { cut_low_wire $net }
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/trunk_drc.rpt -droute_end_iter 40
+if {[detailed_route_num_drvs] > 0} { error "eco3: the trunk repair left [detailed_route_num_drvs] violations" }
 
 global_route -start_incremental
 
@@ -302,26 +398,17 @@ foreach inst $new_insts {
 check_placement
 
 # routing
-# The trunks get their layers before the incremental global route, whose guides the detailed router
-# follows, and each is made to route again by taking its driver off the net and back. Only the nets of
-# the new cells, those whose loads moved and those trunks lose their wires: a net that a gate read only
-# before its input moved to a nearer copy keeps its wire.
-set ::trunk_nets [lmap net $trunks {$net getName}]
+# The trunks get their layers again before the incremental global route, whose guides the detailed router
+# follows. Only the nets of the new cells and those whose loads moved lose their wires: a net that a gate
+# read only before its input moved to a nearer copy keeps its wire.
 step_hook before_detailed_route
-foreach net $low_trunks {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        $iterm disconnect
-        $iterm connect $net
-    }
-}
 global_route -end_incremental
-set rerouted [lsort -unique [concat $touched $low_trunks]]
+set rerouted [lsort -unique $touched]
 foreach net $rerouted {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco3: nets routed again: [llength $rerouted] ([llength $low_trunks] of them clock trunks)"
+puts "eco3: nets routed again: [llength $rerouted]"
 
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt -droute_end_iter 40
 

@@ -15,9 +15,9 @@ def = "$eco3/results/6_final.def"
 gds = "$eco3/results/6_final.gds"
 
 # what the ECO may not change, against the rebuilt ECO 2 layout
-# Only the gates of the patch and the fill around them are new, and only the nets that they touch and the
-# clock trunks that had wire below M6 are routed again, so ports, pin shapes and order, the outline, every
-# placed cell and the clock tree stay.
+# Only the gates of the patch and the fill around them are new, and only the nets that they touch are
+# routed again and the clock trunks that had wire below M6 joined again on M6 and M7, so ports, pin shapes
+# and order, the outline, every placed cell and the clock tree stay.
 [frozen]
 start = "$eco3/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
