@@ -1177,23 +1177,36 @@ full size.
 ============== ===============================================================
 Run            Case
 ============== ===============================================================
-smoke          One slot of one carrier through the whole data path
+smoke          One slot of one carrier through the whole data path; after ECO 3
+               also IQ sent for slots that enable no carrier (case
+               ``empty_iq``)
 workload       All three carriers at 4 layers, sustained, printing the figure
                ``re_per_us`` and giving the activity for power
-mods           Every modulation, QPSK at 1 and at 4 layers among them
+mods           Every modulation, QPSK at 1 and at 4 layers among them; after
+               ECO 3 also a slot without carrier between 64QAM slots on the
+               same half (case ``empty_64qam``)
 backpressure   ``m_llr_tready`` low for random periods
 core_reset     ``rst_n`` alone in mid-traffic, with a unit's clock gate closed
                and a beat held, a transfer offered in the first cycle after the
-               reset, and IQ of a slot offered before its weights
+               reset, and IQ of a slot offered before its weights; after ECO 3
+               also an APB reset inside the core reset, the first slot taken
+               whole (case ``reset_both``)
+core_stall     ``rst_n`` alone while the LLR stream is held and the IQ stream
+               stalls behind it; after ECO 3 also ``apb_presetn``
+               released before ``rst_n`` at power-up (case
+               ``powerup_apb_first``)
 apb_reset      ``apb_presetn`` alone with ``CTRL.APPLY`` pending, and an access
                in the first cycle after the reset; after ECO 1 also a write and
                an APPLY that complete at the first and at the second edge of
-               the reset
+               the reset; after ECO 3 also an APB reset during the reload after
+               a core reset alone, framing kept (case ``reset_reload``)
 cfgchange      Modulation and layers changed between back-to-back slots under
                LLR backpressure; after ECO 1 also APPLY refused with SYMBOLS 0
                and 15 while slots run, each followed by a slot checked against
-               the model
-codeblocks     Several code blocks of both lengths in one slot
+               the model; after ECO 3 also a QPSK slot without carrier between
+               two slots (case ``empty_qpsk``)
+codeblocks     Several code blocks of both lengths in one slot; after ECO 3
+               also reloads that an APB reset cancels (case ``reload_cancel``)
 pair3          Bundle numbers that reach pair 3 of the weight store from both
                halves
 tlasterr       ``tlast`` at wrong positions on both input streams
@@ -1203,6 +1216,10 @@ registers      Reset values, access rules, strobes and ``apb_pslverr`` of every
                refused, and APPLY at the first and second edge of an APB reset
                with the core waiting
 ============== ===============================================================
+
+ECO 3's cases must each fail on the RTL of ECO 1 and pass on ECO 3's patched
+copy. In the project's runs of the bench after ECO 3, a monitor bound into the
+design also checks that every weight row lands in the half that its slot holds.
 
 Besides the three design assertions of section `Pipeline and latency`_, the
 project's own scripts run a shift simulation through every scan chain, and a
