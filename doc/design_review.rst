@@ -957,7 +957,7 @@ findings are G-01 to G-14. Their status is from the runs named.
      - The frozen clock tree is its cells, places and sinks, and fill is not
        counted, as the plan now says.
      - Sign-off ``frozen`` and ``goals``
-     - passed: sign-off ``frozen`` 6 of 6, and 32 cells added, none moved, removed or resized (working trees of commits 04568c9 and 2ee54c8)
+     - passed: sign-off ``frozen`` 6 of 6, and 32 cells added, none moved, removed or resized (working trees of commits 04568c9 and 2ee54c8, and commit d4cbf4d)
    * - G-06
      - The targets allow no remedy for a timing miss, and the trial's figures
        were not quoted.
@@ -965,7 +965,7 @@ findings are G-01 to G-14. Their status is from the runs named.
      - The plan quotes the trial (setup +3.6 ps, hold +10.1 ps, as ECO 2). A
        miss would be mended in a new patch of the stage.
      - Sign-off ``slack``, ``clocks``; ``scripts/check_clock.tcl``
-     - passed: sign-off ``slack`` 36 of 36, setup +10.8 ps and hold +9.7 ps at worst; core skew 56.8 ps and mean insertion 382.2 ps at SS (``make eco3-check-clock``, working tree of commit 2ee54c8)
+     - passed: sign-off ``slack`` 36 of 36, setup +10.8 ps and hold +9.7 ps at worst; core skew 54.2 ps and mean insertion 381.6 ps at SS (``make eco3-check-clock``, commit d4cbf4d)
    * - G-07
      - The ECO's legalization might not pad pin-dense cells.
      - medium
@@ -979,7 +979,7 @@ findings are G-01 to G-14. Their status is from the runs named.
      - They are goals of ``ulrx_eco3``, and the SLVT share is checked on ECO 3's
        layout.
      - Sign-off ``goals``; ``make eco3-check-floorplan``
-     - missed in part: every goal met but ``nets_rerouted`` (95 of at most 90, listed in ``signoff/pending``); SLVT 9.9% of the instances
+     - passed: every goal met, ``nets_rerouted`` 90 of at most 90, in the whole sign-off of the working tree of commit d4cbf4d, after 95 on the earlier layout of the record and release runs; SLVT 9.9% of the instances
    * - G-09
      - The decompressor's empty-slot skip is no longer reached, so its lines and
        mutants count against coverage and mutant bars.
@@ -1035,3 +1035,67 @@ of the fix for a slot without carrier, the accumulate-and-clear rule of the
 shared-reset flag, the count of the repairs, the register pairing by name, the
 timing targets, the build order of the four layouts, and the new trunk class as
 a tightening of the old one.
+
+The layout of ECO 3 was then changed so that each clock trunk with wire below
+M6 keeps its wire but for the pieces below M6 away from its pins, which are
+joined again on M6 and M7 in a route of their own before the gates go in. The
+changed section "Layout of ECO 3" was reviewed by the same method against the
+requirements and the plan alone. Its five findings are H-01 to H-05. Their
+status is from the sign-off run of that layout (``signoff run
+signoff/ulrx_eco3.toml -j 8``, working tree of commit d4cbf4d) and the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 25 21 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - H-01
+     - Pieces are kept or cut by their distance from a pin, so a short wire
+       below M6 between two pins of one trunk within 0.5 um of each is kept,
+       and the rule check, which exempts by the same distance, passes it.
+     - high
+     - Keep only the via stack and pads that stand on each pin, remove every
+       other piece below M6 whole, and state the rule check's exemption in the
+       same terms.
+     - Rule check with a stack-based exemption on ECO 3's layout
+     - open: not built; a probe on ECO 3's layout (not a project check) found 6,813 wire pieces below M6 within 0.5 um of a trunk pin, none longer than 0.65 um, and 19 of them, on 19 trunk nets, on M2 or M3 and at most 0.40 um long, that touch two pins of their net; the rule check passes them
+   * - H-02
+     - The trunks' own route is not checked where it runs, so an open or a
+       join below M6 is found only at the end, and the text does not say how
+       the patch route holds the trunks.
+     - medium
+     - Stop the stage on a violation after the trunks' route, hold the
+       corrected trunk class to M6 and M7 in the patch route, and run the whole
+       rule check at the end.
+     - The stage's log and the rule check of its layout
+     - partly met: the stage stops if the trunks' route leaves a violation (it ended with 0), the flow's hook holds every trunk of the corrected class to M6 and M7 in both routes, and the whole rule check passes on the layout; connectivity is not checked between the two routes, and sign-off's routing (0 opens of 140,800 nets) and LVS checks pass on the final layout
+   * - H-03
+     - The goal on nets routed again might leave the three mended trunks out,
+       and mending them may shift the clock at their sinks.
+     - medium
+     - Count the trunks in the goal and report skew, insertion delay and hold
+       on the new layout.
+     - Sign-off goals, slack and clocks
+     - passed: sign-off counts every net whose wires differ, the trunks included, 90 of at most 90; hold +25.7, +16.8 and +9.7 ps and setup +10.8, +104.0 and +141.5 ps at SS, TT and FF; sign-off's core skew 53.1 ps and mean insertion 384.3 ps at SS; port skew 16.7 ps worst
+   * - H-04
+     - The plan's verification table named no bench case for ECO 3's two
+       faults.
+     - medium
+     - List ECO 3's cases in the table, each failing on ECO 1's RTL.
+     - Verification table; ``make eco3-bench`` and ``make eco3-bench-eco1-rtl``
+     - passed: the table names the seven cases (commit 6b0c273); all 13 runs pass on the patched copy and each of the six fault cases fails on ECO 1's RTL (commit fd0ec34); no mutant survives in the changed logic of the channel input
+   * - H-05
+     - Logic that only fed the replaced registers stays in the layout with no
+       load.
+     - low
+     - Remove such cells, or state that none is left.
+     - A query of ECO 3's layout for cells without load
+     - open: two cells (``remap7752`` and ``u_channel_in._1484_``) drive nets that lost every load when their registers moved to the new gates (``u_channel_in._0165_`` and ``u_channel_in._0755_``), against the requirement that every cell serves the function; the goal of no cell removed was set before the layout run, and removing them would change it
+
+The review found no fault in placing the trunks' route before the gates, in
+the frozen clock tree under it, or in the legalization with rule 2's padding.

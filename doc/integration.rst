@@ -32,27 +32,27 @@ first slot may be taken up either way.
 For the chip, ports, pin shapes and order, outline, notch, reserved tracks,
 supply grid and scan chains are those of release 1.3. 32 gates join the block in
 the channel input, in former filler sites at x 27 to 32 um, y 134 to 173 um,
-and 84 nets are routed again, among them the three clock nets that drive clock
-buffers and clock gates together, now on M6 and M7 alone; the detailed router
-moves 11 more wires aside by a track or a layer. The rerouted clock nets move
-the clock arrival at some port registers by a few picoseconds, so the hold
-budgets at the ports of release 1.4 (``make eco3-port-hold``, working tree of
-commit 2ee54c8) differ from those of the table in section `Hold budgets`_ by up
-to 3 ps:
+and 81 nets are routed again. The three clock nets that drive clock buffers and
+clock gates together keep their wire but for 27 um below M6, which is replaced
+on M6 and M7, and the detailed router moves 6 more wires aside by a track or a
+layer, 90 nets in all. The mended clock nets move the clock arrival at some
+port registers by a few picoseconds, so the hold budgets at the ports of
+release 1.4 (``make eco3-port-hold``, working tree of commit d4cbf4d) differ from those of the
+table in section `Hold budgets`_ by up to 3 ps:
 
 ================ ========= ============ ============ ============
 Ports            Direction SS           TT           FF
 ================ ========= ============ ============ ============
-``s_iq_*``       input     -50.8 ps     -36.4 ps     -20.1 ps
-``s_iq_*``       output    +118.2 ps    +74.4 ps     +50.1 ps
-``s_ch_*``       input     -62.3 ps     -37.4 ps     -23.2 ps
-``s_ch_*``       output    +119.1 ps    +80.8 ps     +59.9 ps
-``m_llr_*``      input     -89.1 ps     -56.6 ps     -37.0 ps
-``m_llr_*``      output    +74.5 ps     +48.8 ps     +34.9 ps
+``s_iq_*``       input     -50.5 ps     -36.1 ps     -20.4 ps
+``s_iq_*``       output    +118.4 ps    +74.7 ps     +50.4 ps
+``s_ch_*``       input     -62.5 ps     -37.7 ps     -23.6 ps
+``s_ch_*``       output    +119.2 ps    +81.0 ps     +60.2 ps
+``m_llr_*``      input     -88.7 ps     -56.2 ps     -37.1 ps
+``m_llr_*``      output    +74.5 ps     +48.8 ps     +35.0 ps
 ``apb_*``        input     -48.1 ps     -25.9 ps     -13.5 ps
 ``apb_*``        output    +217.8 ps    +147.3 ps    +104.7 ps
-``scan_*``       input     -37.0 ps     -30.9 ps     -24.2 ps
-``scan_*``       output    +119.1 ps    +76.0 ps     +52.7 ps
+``scan_*``       input     -37.0 ps     -30.8 ps     -24.1 ps
+``scan_*``       output    +119.1 ps    +76.1 ps     +52.8 ps
 ================ ========= ============ ============ ============
 
 The hand-off views of release 1.4 are those of ECO 3's layout (``make
@@ -62,12 +62,12 @@ Liberty arcs lie within 1.0 ps of routed timing at every corner, and the
 routed clock-to-output of ``apb_pslverr`` (rise) is release 1.2's at the
 typical and fast corners, 778.9 and 572.8 ps.
 
-In release 1.4's record run (fresh clone of commit afdec5d) the views' check
-passed again with the same figures, and sign-off passed every check of ECO 3's
-layout but one goal of the ECO itself: 95 nets routed again against at most 90,
-since the detailed router moved 11 neighbouring wires. That goal concerns the
-size of the change, not the block's behaviour or timing, but it leaves release
-1.4 not signed off until it is resolved.
+The whole sign-off of ECO 3's layout passed in the working tree of commit
+d4cbf4d. Release 1.4's record and release runs from a clean checkout were made
+on an earlier ECO 3 layout, which routed the three clock nets again whole and
+missed the goal of at most 90 nets routed again with 95; they have not yet been
+made on the current one, so release 1.4 is not yet signed off from a clean
+checkout.
 
 Release 1.3
 -----------

@@ -35,6 +35,7 @@ eco2-1      ECO, GDS  105,869   (no)     (no)     (no)     (no)      0     43,61
 eco3-t1     ECO       105,875   (no)     (no)     (no)     (no)      0     43,617       eco-3
 eco3-t2     ECO       105,875   (no)     (no)     (no)     (no)      0     43,617       eco-3
 eco3-1      ECO, GDS  105,875   (no)     (no)     (no)     (no)      0     43,617       eco-3
+eco3-2      ECO, GDS  105,875   (no)     (no)     (no)     (no)      0     43,617       eco-3
 =========== ========= ========= ======== ======== ======== ========= ===== ============ ============================
 
 Area is the design area that the layout program reports (cells, taps and
@@ -132,4 +133,9 @@ and next drive; their extracted setup was -137.6 and -74.8 ps (record
 the synthesis of the patched copy and the gate patch), with the gates between
 their drivers and loads and their inputs on the nearest copies: 89 nets routed
 again, three of them clock trunks now on M6 and M7, and the stage's timing
-report gives setup +3.63 ps and hold +10.10 ps, as ECO 2's.
+report gives setup +3.63 ps and hold +10.10 ps, as ECO 2's. Eco3-2 is the same
+target from commit d4cbf4d, where the three low trunks keep their wire but for
+the pieces below M6 away from their pins and are joined again on M6 and M7 in a
+route of their own (37 pieces cut, 5 router violations, then 0), and the ECO
+route takes the 81 nets of the gates and the moved loads; the same timing,
+90 nets routed again by sign-off's count against eco3-1's 95.

@@ -17,10 +17,12 @@ unit, every memory outlined and named, I/O pins as ticks on their edges, fill
 left out. It differs from release 1.3's picture in 59 of its 410,400 pixels,
 where ECO 3's 32 gates stand in the channel input, since no start cell moves.
 
-**Release 1.4 is not signed off: its release run passes every check but one
-listed goal of ECO 3.** Release 1.4 is ECO 3 on the routed layout of release
-1.3 (ECO 2), with the RTL of release 1.1 unchanged and the change carried by
-patches in `eco/` (plan section "ECO 3", record `runs/eco-3.rst`):
+**ECO 3's layout passes the whole sign-off (SIGNOFF PASS in a working-tree
+run of commit `d4cbf4d`), but release 1.4's record and release runs from a
+clean checkout have not yet been made on it.** Release 1.4 is ECO 3 on the
+routed layout of release 1.3 (ECO 2), with the RTL of release 1.1 unchanged and
+the change carried by patches in `eco/` (plan section "ECO 3", record
+`runs/eco-3.rst`):
 
 - a slot whose configuration enables no carrier no longer keeps its half open,
   which lost or corrupted the next slot's IQ;
@@ -29,25 +31,25 @@ patches in `eco/` (plan section "ECO 3", record `runs/eco-3.rst`):
   misframed the output;
 - every clock net that drives a clock buffer or inverter is a clock trunk,
   whatever else it drives, in the rule check and in the stage, and the three
-  such nets that had 27 um of wire on M2 to M5 are routed again on M6 and M7.
+  such nets that had 27 um of wire on M2 to M5 lose those pieces and are joined
+  again on M6 and M7, the rest of their wire kept.
 
-In the record run, `make signoff SIGNOFF_ARGS=--record` with HOME unset in a
-fresh clone of commit `afdec5d` with an empty build folder, 8 checks at a time,
-the four layouts were rebuilt with their earlier DEF digests, and `ulrx`
-(route-9), `ulrx_eco1` (release 1.2) and `ulrx_eco2` (release 1.3) each gave
-SIGNOFF PASS. `ulrx_eco3` gave SIGNOFF OPEN: 28 checks passed, and `goals` is
-open on its one listed miss, 95 nets routed again against a goal of at most 90
-(`signoff/pending`), because the detailed router moves 11 neighbouring wires
-aside by a track or a layer. Every project check passed on ECO 3's layout in
-the same run. The new bench cases fail on ECO 1's RTL and pass on the patched
-copy, and the rule check with the corrected trunk class fails on release 1.3's
-layout and passes on ECO 3's. The release run, `make signoff
-SIGNOFF_ARGS=--release` in a second fresh clone of commit `4f48c1a` (which adds
-the record run's rows), gave SIGNOFF PASS for `ulrx`, `ulrx_eco1` and
-`ulrx_eco2` and SIGNOFF FAIL for `ulrx_eco3` on that goal alone, since a release
-run takes no pending item; every figure of the four reports equals the record
-run's, and every project check on ECO 3's layout passed again (record
-`runs/eco-3.rst`).
+The whole sign-off of `ulrx_eco3` on that layout (`signoff run
+signoff/ulrx_eco3.toml -j 8`, working tree of commit `d4cbf4d`, 43 minutes) gave SIGNOFF PASS
+with 30 checks passed, among them the goal of at most 90 nets routed again (90)
+and the record check against release 1.4's rows (19 of 19). Every project check
+on ECO 3's layout passed in the same working tree. The new bench cases fail on
+ECO 1's RTL and pass on the patched copy, and the rule check with the corrected
+trunk class fails on release 1.3's layout and passes on ECO 3's.
+
+Release 1.4's record run (`make signoff SIGNOFF_ARGS=--record`, fresh clone of
+commit `afdec5d`) and release run (`--release`, fresh clone of commit
+`4f48c1a`) were made on the earlier ECO 3 layout (DEF a4d12876), whose stage
+routed the three trunks again whole and moved 11 neighbouring wires, so that 95
+nets were routed again. Both gave SIGNOFF PASS for `ulrx`, `ulrx_eco1` and
+`ulrx_eco2`, and SIGNOFF OPEN and FAIL for `ulrx_eco3` on that goal alone. The
+tree at commit `9582651` still builds that layout. Both runs are to be made
+again on the current one (record `runs/eco-3.rst`).
 
 Release 1.2 (ECO 1: a write to CTRL is refused while SYMBOLS lies outside 1 to
 14, ten gates on route-9) and release 1.3 (ECO 2: a VDD M8 strap that takes the
@@ -59,23 +61,20 @@ the block's share (records `runs/eco-1.rst` and `runs/eco-2.rst`).
 
 ## Targets and results
 
-Figures come from the record run of release 1.4 (fresh clone of commit
-`afdec5d`): ECO 3's layout as `ulrx_eco3` signed it, and the project's checks of
-that layout in the same run, unless the row names another run. The release run
-(fresh clone of commit `4f48c1a`) gave the same sign-off figures digit for
-digit. The commits after `afdec5d` change `runs/signoff.csv`, the record, the
-tests, the review and integration documents and this README. Timing is sign-off's, on extracted parasitics with
+Figures come from the whole sign-off run of `ulrx_eco3` on ECO 3's layout
+(working tree of commit `d4cbf4d`, DEF 0ba58d85) and the project's checks of that layout in the
+same working tree, unless the row names another run. Timing is sign-off's, on extracted parasitics with
 5% OCV, 10% on the typical-only SRAM views (so memory paths are estimates) and
 the specification's uncertainty.
 
-| Target | Specification | Result (ECO 3 layout, record run) | Measured by |
+| Target | Specification | Result (ECO 3 layout, commit `d4cbf4d`) | Measured by |
 |---|---|---|---|
-| Setup, func | 714 ps at SS | +10.8 ps SS, +103.6 TT, +141.2 FF; TNS 0 | sign-off `slack` |
-| Hold, func | 8 ps uncertainty, and +5 ps margin for the chip's flat timing | +25.8 ps SS, +16.8 TT, +9.7 FF | sign-off `slack` |
-| Setup and hold, shift | 10 ns | setup +180.1 ps SS, +326.0 TT, +410.0 FF; hold as func | sign-off `slack` |
-| Port skew | 5% of the period | 18.9 ps worst of 35.7 (1,098 port registers) | sign-off `clocks` |
-| Clock skew, core | 60 ps at every corner | 56.8 ps SS, 38.3 TT, 30.6 FF | `scripts/check_clock.tcl` |
-| Insertion delay, core | 380 ps at SS, within 370 to 390 | 382.2 ps (sign-off's mean 384.3 ps SS, 286.4 TT, 230.3 FF) | `scripts/check_clock.tcl` |
+| Setup, func | 714 ps at SS | +10.8 ps SS, +104.0 TT, +141.5 FF; TNS 0 | sign-off `slack` |
+| Hold, func | 8 ps uncertainty, and +5 ps margin for the chip's flat timing | +25.7 ps SS, +16.8 TT, +9.7 FF | sign-off `slack` |
+| Setup and hold, shift | 10 ns | setup +180.2 ps SS, +325.6 TT, +409.6 FF; hold as func | sign-off `slack` |
+| Port skew | 5% of the period | 16.7 ps worst of 35.7 (1,098 port registers) | sign-off `clocks` |
+| Clock skew, core | 60 ps at every corner | 54.2 ps SS, 36.6 TT, 29.4 FF | `scripts/check_clock.tcl` |
+| Insertion delay, core | 380 ps at SS, within 370 to 390 | 381.6 ps (sign-off's mean 384.3 ps SS, 286.4 TT, 230.2 FF) | `scripts/check_clock.tcl` |
 | Static IR drop | 3% per rail; the block's share 2.0% from release 1.3 | 1.458% VDD (10.2 mV), 1.304% VSS (9.1 mV) | sign-off `ir`, goal of `ulrx_eco3` |
 | Power | (no limit) | 184.1 mW (135.6 mW of it macros, estimated) on the workload at TT | sign-off `power` |
 | Throughput | 350 M RE/s (one RE in 4 cycles), 275 needed | 350.1 M RE/s on the workload; 256QAM at 4 layers on every carrier at exactly 4 cycles an RE | sign-off `bench`; bench run qam256 |
@@ -90,36 +89,36 @@ the specification's uncertainty.
 | Outline | 84,707 um2 bounding box | 84,706 um2 (229.50 x 369.09 um), unchanged | sign-off `goals` |
 | Scan | 16 chains | 15 core chains of 1,265 or 1,266 flops, 1 APB chain of 485; every chain shifts | `scripts/check_floorplan.py`, `make eco3-scan-shift` |
 | Rules | trunks on M6/M7, pin-dense cells padded, reserved tracks and notch clear | met: 394 trunk nets (every clock net that drives a clock buffer or inverter), 0 shapes below M6 away from their pins; 22,778 pin-dense cells padded; no shape on a reserved line or in the notch | `scripts/check_rules.py` |
-| Router violations, DRC | 0 | 0; sign-off DRC 0 (83,823 markers in rules that stock blocks break too, not judged) | router, sign-off `drc` |
+| Router violations, DRC | 0 | 0; sign-off DRC 0 (83,817 markers in rules that stock blocks break too, not judged) | router, sign-off `drc` |
 | LVS, equivalence, gate-level simulation | pass | pass: LVS, 19,469 registers proved equal to the patched synthesis, every bench run on both netlists from four starts | sign-off `lvs`, `equiv`, `gatesim` |
 | Equivalence of the routed ECO netlist to the patched RTL | proved, unknowns as values | proved, exit 0 | `make eco3-equivalence` |
 | Control outputs after reset | never unknown | none unknown (4,039 output checks) | `make eco3-xcheck` |
 | Coverage | 90% | 99.4% of lines, 98.7% of branches | sign-off `coverage` |
 | Mutants | the bars | 96.7%, 90.0% in control logic; survivors: release 1.0's two and the unreachable empty-slot skip | sign-off `mutants` |
 | Hand-off views | agree with the layout | pass: outline, notch, 765 pins; Liberty arcs within 1.0 ps of routed timing at every corner | `make eco3-check-views` |
-| ECO targets | 32 cells added, none moved, removed or resized, at most 90 nets routed again; frozen table | 32 added, 0 moved, removed or resized; **95 nets routed again, missed** (listed in `signoff/pending`); frozen 6 of 6 | sign-off `frozen`, `goals` |
+| ECO targets | 32 cells added, none moved, removed or resized, at most 90 nets routed again; frozen table | 32 added, 0 moved, removed or resized; 90 nets routed again (81 of the patch, 3 mended trunks, 6 neighbours); frozen 6 of 6 | sign-off `frozen`, `goals` |
 | Cells | about 85,000 planned; the size bar is the lock's | 105,851 in the patched synthesis, which serves the patch search and the proof; the layout keeps route-9's netlist with ECO 1's 10 and ECO 3's 32 gates | sign-off `size` |
 
-The four configurations in the same record run:
+The four configurations, route-9, ECO 1 and ECO 2 from release 1.4's record run
+(commit `afdec5d`) and ECO 3 from the sign-off run of commit `d4cbf4d`:
 
 | Figure | Route-9 (`ulrx`) | ECO 1 (`ulrx_eco1`) | ECO 2 (`ulrx_eco2`) | ECO 3 (`ulrx_eco3`) |
 |---|---|---|---|---|
-| Verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN (goals) |
-| Setup, func, SS / TT / FF (ps) | +10.8 / +103.3 / +141.4 | +10.8 / +103.3 / +141.4 | +10.8 / +103.3 / +141.4 | +10.8 / +103.6 / +141.2 |
-| Hold, func, SS / TT / FF (ps) | +25.8 / +16.8 / +9.7 | +25.8 / +16.8 / +9.7 | +25.8 / +16.8 / +9.7 | +25.8 / +16.8 / +9.7 |
-| Setup, shift, SS (ps) | +178.4 | +178.4 | +178.4 | +180.1 |
-| Port skew, SS | 16.9 ps | 16.9 ps | 16.9 ps | 18.9 ps |
+| Verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Setup, func, SS / TT / FF (ps) | +10.8 / +103.3 / +141.4 | +10.8 / +103.3 / +141.4 | +10.8 / +103.3 / +141.4 | +10.8 / +104.0 / +141.5 |
+| Hold, func, SS / TT / FF (ps) | +25.8 / +16.8 / +9.7 | +25.8 / +16.8 / +9.7 | +25.8 / +16.8 / +9.7 | +25.7 / +16.8 / +9.7 |
+| Setup, shift, SS (ps) | +178.4 | +178.4 | +178.4 | +180.2 |
+| Port skew, worst corner | 16.9 ps | 16.9 ps | 16.9 ps | 16.7 ps |
 | Static drop, VDD | 2.616% | 2.616% | 1.458% | 1.458% |
 | Power, TT | 184.1 mW | 184.1 mW | 184.1 mW | 184.1 mW |
 | Cells placed (fill left out) | 128,049 | 128,059 | 128,059 | 128,091 |
-| Nets routed again, against the layout before | | 30 | 1 (VDD) | 95 |
+| Nets routed again, against the layout before | | 30 | 1 (VDD) | 90 |
 | Coverage, lines / branches | 99.5% / 98.8% | 99.5% / 98.8% | 99.5% / 98.8% | 99.4% / 98.7% |
 | Mutants, control logic | 95.0% | 95.0% | 95.0% | 90.0% |
 | Router violations, sign-off DRC | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
 
-The flow's report of ECO 3's layout (`make eco3-report`, working tree of
-commit `2ee54c8`, on a layout of the same content) reads setup +3.6 ps and
-hold +10.1 ps, as route-9's.
+The flow's report of ECO 3's layout (`make eco3-report`, same working tree)
+reads setup +3.6 ps and hold +10.1 ps, as route-9's.
 
 The size bar of the sign-off command comes from the locked limit `cells =
 170000`, set at twice the estimate because synthesis settings alone move the
@@ -146,17 +145,22 @@ corrected class (records `runs/eco-2.rst`, `runs/eco-3.rst`).
 
 Open:
 
-- Release 1.4 (ECO 3) is not signed off. Its record run gave SIGNOFF OPEN and
-  its release run SIGNOFF FAIL for `ulrx_eco3`, on the goal below alone, and
-  both gave SIGNOFF PASS for the three other configurations, so `make signoff`
-  ends with a failure. Releases 1.2 and 1.3 miss the trunk rule with
-  the corrected class (3 nets, 27.2 um below M6), and release 1.2 drops 2.62%
-  on VDD, over the block's share of 2.0%.
-- ECO 3's goal of at most 90 nets routed again is missed with 95, listed in
-  `signoff/pending`: the goal came from the stage's own list (84 nets), and
-  the detailed router moves 11 neighbouring wires aside by a track or a layer,
-  which sign-off counts. Three attempts gave 98, 95 and 95 (record
-  `runs/eco-3.rst`).
+- Release 1.4 is not yet signed off from a clean checkout: its record and
+  release runs were made on the earlier ECO 3 layout, which missed the goal on
+  nets routed again (95), and are to be made again on the current layout, whose
+  sign-off in the working tree of commit `d4cbf4d` passed. `signoff/pending`
+  is empty. Releases 1.2 and 1.3 miss the trunk rule with the corrected class
+  (3 nets, 27.2 um below M6), and release 1.2 drops 2.62% on VDD, over the
+  block's share of 2.0%.
+- The rule check takes every trunk shape below M6 within 0.5 um of one of the
+  net's pins as the way into that pin. A probe of ECO 3's layout found 19 such
+  wire pieces, on M2 or M3 and at most 0.40 um long, that touch two pins of the
+  same trunk, so short trunk wire below M6 between neighbouring pins passes the
+  check (review finding H-01, open).
+- Two cells of ECO 2's layout, `remap7752` and `u_channel_in._1484_`, drive no
+  load after ECO 3, since the registers they fed now read the new gates; the
+  goal of no cell removed was set before the layout run (review finding H-05,
+  open).
 - After ECO 3 the shared-reset flag is unknown at power-up until the core has
   seen the synchronized APB reset, so `rst_n` must still be sampled low at a
   core edge after the APB domain's second edge with `apb_presetn` low, as the
@@ -190,8 +194,8 @@ Open:
   `runs/eco-3.rst`).
 - The weight engine is 54,139 cells against the plan's 35,000, so the design is
   105,465 cells against about 85,000.
-- Core skew at SS is 56.8 ps on ECO 3's layout, within 60 ps (51.0 ps before
-  the three trunks were routed again).
+- Core skew at SS is 54.2 ps on ECO 3's layout, within 60 ps (51.0 ps on
+  release 1.3's layout).
 - Sign-off's `rtl` check, which compares the RTL with its synthesis, notes that
   it is not a full proof: in release 1.4's record run, 300 of 61,229 compare
   points of `ulrx_eco3` (310 of `ulrx`, 312 of `ulrx_eco1` and `ulrx_eco2`), in
