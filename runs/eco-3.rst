@@ -145,7 +145,7 @@ climbs to M6 beside a pin (at about (20.7, 99.0) um on ``clknet_leaf_3_clk``
 and (41 to 44, 259 to 262) um on ``clknet_leaf_4_clk``) and one beside the new
 gates. Trials of the same stage at 4 threads with the router's seed set to 1 to
 6 on the trunks' route gave 86 or 88 nets in the DEF comparison; the stage keeps
-the default seed. ``make eco3-final THREADS=8`` gave DEF 0ba58d85..., byte for
+the default seed. ``make eco3-final THREADS=8`` gave DEF fd934b6a..., byte for
 byte the trial's at 4 threads, with setup +3.63 ps and hold +10.10 ps in the
 flow's report as before, and the rule check passed (0 trunk shapes below M6 away
 from their pins).
@@ -430,6 +430,19 @@ routes a held net's low wire again (an empty list gave the same). From commit
 8211265 the failing run also takes the net out of the held nets, and the rule
 check then fails on its 3 shapes below M6 (2.6 um on M5). The clean build
 repeated the DEF of ECO 3 (a4d12876...) at 4 threads.
+
+The CI of commit b464c7a failed one step, ``eco3_function``: sign-off's design
+check found 17 places where ECO 3's bench read signals inside the design (the
+check of half ownership), and its mutants check could not build the bench. From
+commit fd0ec34 that check is a monitor bound into the design in the project's
+bench runs only. ``.ci/run`` with HOME unset in a clean clone of commit 6b0c273
+(the fourth attempt's stage) then passed all 26 steps in 91 minutes, and its
+clean build repeated the DEF of ECO 3 (fd934b6a...) at 4 threads::
+
+    eco3_tests       pass   4272 s
+    eco_round pass
+    eco3_function pass
+    26 passed, 0 failed
 
 Not run or not met
 ------------------

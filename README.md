@@ -62,7 +62,7 @@ the block's share (records `runs/eco-1.rst` and `runs/eco-2.rst`).
 ## Targets and results
 
 Figures come from the whole sign-off run of `ulrx_eco3` on ECO 3's layout
-(working tree of commit `d4cbf4d`, DEF 0ba58d85) and the project's checks of that layout in the
+(working tree of commit `d4cbf4d`, DEF fd934b6a) and the project's checks of that layout in the
 same working tree, unless the row names another run. Timing is sign-off's, on extracted parasitics with
 5% OCV, 10% on the typical-only SRAM views (so memory paths are estimates) and
 the specification's uncertainty.
@@ -241,16 +241,11 @@ and gate of ECO 3's layout, and sign-off's frozen check of it. The rule check no
 longer runs on route-9's layout, which the corrected trunk class fails. The
 rest of the sign-off of ECO 2 and ECO 3 and their other project checks are left
 to `make signoff`. The last line counts the steps that passed and failed.
-Run through `.ci/run` with HOME unset in a clean clone of commit `6ad847f`, it
-passed 25 steps and failed one in about 51 minutes (32 of them in ECO 3's
-tests): in the ECO round the stage's failing run on a trunk passed, because the
-router holds every trunk to M6 and M7 whether or not the stage lists it. Commit
-`8211265` also takes that net out of the held nets; `make eco3-layout-bad` then
-passed, and the steps of the round after it (ECO 3's rule check, report, gate,
-proof and frozen check) passed in the same clone's build. The clean build
-repeated the DEF digests of route-9, ECO 1, ECO 2 and ECO 3 (913a050c...,
-878afdba..., 17f2b866... and a4d12876...). The whole CI has not been run again
-after `8211265`.
+Run through `.ci/run` with HOME unset in a clean clone of commit `6b0c273`
+with an empty build folder, it passed all 26 steps in 91 minutes (71 of them in
+ECO 3's tests). The clean build repeated the DEF digests of route-9, ECO 1,
+ECO 2 and ECO 3 (913a050c..., 878afdba..., 17f2b866... and fd934b6a...), ECO 3's
+at 4 threads, and the commits after `6b0c273` change only documents.
 
 `make signoff` builds the frozen layout and those of ECO 1, ECO 2 and ECO 3
 from a clean checkout to GDS, runs the whole sign-off command on `ulrx`,
