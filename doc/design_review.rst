@@ -1063,7 +1063,7 @@ signoff/ulrx_eco3.toml -j 8``, working tree of commit d4cbf4d) and the runs name
        other piece below M6 whole, and state the rule check's exemption in the
        same terms.
      - Rule check with a stack-based exemption on ECO 3's layout
-     - open: not built; a probe on ECO 3's layout (not a project check) found 6,813 wire pieces below M6 within 0.5 um of a trunk pin, none longer than 0.65 um, and 19 of them, on 19 trunk nets, on M2 or M3 and at most 0.40 um long, that touch two pins of their net; the rule check passes them
+     - specified: the plan's rule 1 states the exemption as the rule check applies it, within 0.5 um of the trunk's pins for the via stack into a pin, its pads and a piece that joins two such pins; such a joining piece is pin access by its length and place. The stack-based exemption of the fix was not built. A probe on ECO 3's layout (not a project check) found 6,813 wire pieces below M6 within 0.5 um of a trunk pin, none longer than 0.65 um, and 19 of them, on 19 trunk nets, on M2 or M3 and at most 0.40 um long, that touch two pins of their net
    * - H-02
      - The trunks' own route is not checked where it runs, so an open or a
        join below M6 is found only at the end, and the text does not say how

@@ -274,13 +274,15 @@ in flight. APPLY reads 0 once the core's acknowledge has returned to the APB
 domain.
 
 At the clock rates of section "Ports" the handshake takes a fixed number of
-apb_pclk edges. Counted from the edge at which the write of APPLY completes, a
-read that completes at the eighth edge or earlier returns APPLY 1, and one that
-completes at the ninth edge or later returns 0. A core reset that meets the
-transfer can delay its end. APPLY then reads 0 from the ninth edge after the
-write or the twelfth edge after rst_n rises, whichever is later. After a core
-reset alone, the reload has ended and APPLY reads 0 from the twelfth edge after
-rst_n rises. STATUS[1] reads 1 no later than APPLY reads 0 at the end of a
+apb_pclk edges. For a write of APPLY that no core reset meets, counted from the
+edge at which the write completes, a read that completes at the eighth edge or
+earlier returns APPLY 1, and one that completes at the ninth edge or later
+returns 0. A core reset meets a transfer when rst_n is low before APPLY reads 0,
+or rises less than twelve apb_pclk edges before the write of APPLY completes.
+Such a reset can move the transfer's end: APPLY then reads 0 from the ninth edge
+after the write or the twelfth edge after rst_n rises, whichever is later. After
+a core reset alone, the reload has ended and APPLY reads 0 from the twelfth edge
+after rst_n rises. STATUS[1] reads 1 no later than APPLY reads 0 at the end of a
 transfer or reload. A core reset can end a transfer while STATUS[1] reads 0,
 before the reload raises APPLY again, so after a core reset software waits for
 STATUS[1] to read 1 before it waits for APPLY to read 0.

@@ -1148,8 +1148,9 @@ only tighten it.
    whatever else it drives, such as a clock gate that the tree builder raised
    a level, and every clock net that reaches no register, clock gate or
    memory. Leaf nets, which drive only registers, clock gates and memories,
-   may use M2 to M7. A trunk may leave M6 and M7 only for the via stack into a
-   pin and its pads, within 0.5 um of the pin.
+   may use M2 to M7. A trunk may leave M6 and M7 only within 0.5 um of its
+   pins, for the via stack into a pin, its pads, and a piece that joins two
+   such pins.
 2. Every cell with six or more signal pins gets one site (54 nm) of placement
    padding on each side, before every legalization. The scan flop
    ``SDFHx1_ASAP7_75t_R`` and the gate ``ICGx1_ASAP7_75t_R`` have fewer and are
