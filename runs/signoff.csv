@@ -62,8 +62,8 @@ ulrx_eco3,exceptions,9
 ulrx_eco3,hold_slack_ns,0.0097
 ulrx_eco3,max_delays_ns,10.714
 ulrx_eco3,period_ns,0.714
-ulrx_eco3,power_mw,184.124
+ulrx_eco3,power_mw,184.122
 ulrx_eco3,setup_slack_ns,0.010756
 ulrx_eco3,synth_cells,105851
 ulrx_eco3,timed_endpoints,83182
-ulrx_eco3,wire_length_um,992472
+ulrx_eco3,wire_length_um,992475
