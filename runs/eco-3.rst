@@ -132,8 +132,9 @@ such wires whatever the net's flag, and the third attempt gave the second's
 layout byte for byte. Nine of the eleven lie 31 to 59 um from every new gate and
 touch new trunk wire on the same layer: they were pushed aside by the complete
 re-route of the three trunks, hundreds of wire pieces each, not by the gates.
-The second attempt's layout (DEF a4d12876...) was the one that the record and
-release runs below signed, with the miss listed in ``signoff/pending``.
+The second attempt's layout (DEF a4d12876...) was the one that release 1.4's
+first record and release runs below signed, with the miss listed in
+``signoff/pending``.
 
 The fourth attempt, from commit d4cbf4d the stage that make runs, keeps each
 low trunk's wire but for the pieces below M6 that lie away from its pins (the
@@ -177,8 +178,8 @@ Nets routed again               1 (VDD)                         95
 
 The whole sign-off of this layout came with the record and release runs below.
 
-Sign-off: record run
---------------------
+Record run of the second attempt
+--------------------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` with HOME unset, in a fresh clone of
 commit afdec5d with an empty build folder, 8 checks at a time, built the four
@@ -242,8 +243,8 @@ Coverage, lines / branches      99.5% / 98.8%                99.4% / 98.7%
 Mutants, all / control          96.7% / 95.0%                96.7% / 90.0%
 =============================== ============================ ============================
 
-Sign-off: release run
----------------------
+Release run of the second attempt
+---------------------------------
 
 ``make signoff SIGNOFF_ARGS=--release`` with HOME unset, in a second fresh clone
 (of commit 4f48c1a, which adds the record run's rows) with an empty build
@@ -328,8 +329,81 @@ Wire, vias                      992,472 um, 1,259,846        992,475 um, 1,259,7
 Router violations, DRC          0, 0                         0, 0
 =============================== ============================ ============================
 
-The record and release runs of release 1.4 above signed the second attempt's
-layout and have not been made again on this one.
+Release 1.4's first record and release runs (above) signed the second
+attempt's layout; the record run was made again on this one (below).
+
+Release 1.4 on the fourth attempt: record run
+---------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` with HOME unset, in a fresh clone of
+commit 469921a with an empty build folder, 8 checks at a time, built the four
+layouts and signed off the four configurations one after the other::
+
+    SIGNOFF PASS ulrx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ulrx_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ulrx_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ulrx_eco3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The run began at 17:03 and built the four layouts by 17:14 with the DEF
+digests of the earlier runs (route-9 913a050c, ECO 1 878afdba, ECO 2 17f2b866,
+ECO 3 fd934b6a). The sign-offs ended at 17:55, 18:34, 19:11 and 19:56, and the
+project's checks on ECO 3's layout at 20:07; ``make signoff`` ended with exit 0.
+Memory was not logged. The clone's folder had no copy of the specification's
+locked files beside it until ``ulrx_eco2``'s sign-off began, so the lock check
+of ``ulrx`` and ``ulrx_eco1`` had nothing to compare and was not applicable;
+``signoff run signoff/NAME.toml --only lock`` of both, in the same clone with
+its own output folder, then passed 2 of 2 items each. ``--record`` wrote
+``ulrx_eco3``'s rows for this layout into ``runs/signoff.csv`` (power 184.122
+mW, was 184.124; wire 992,475 um, was 992,472); the rows of the other three
+configurations came out unchanged.
+
+Every check of ``ulrx_eco3`` passed with the figures of the working-tree run
+above: frozen 6 of 6 with 0 changes each; goals 8 of 8 with 32 cells added, 0
+moved, removed or resized and ``nets_rerouted`` 90 (at most 90); setup +10.8 /
++104.0 / +141.5 ps and hold +25.7 / +16.8 / +9.7 ps at SS / TT / FF, shift
+setup +180.2 ps at SS; port skew 16.7 ps; drop 1.458% on VDD (10.2 mV) and
+1.304% on VSS (9.1 mV); power 184.1 mW; routing 0 opens of 140,800 signal
+nets, 0 shorts, 0 violations; DRC 0 (83,817 markers in rules that stock blocks
+break too, not judged); bench 16 of 16, gatesim 24 of 24, LVS, equivalence;
+coverage 99.4% of lines and 98.7% of branches; mutants 96.7% with 90.0% in
+control logic (survivors 16, 99 and 100). Sign-off's ``rtl`` check notes that
+it is not a full proof: 300 of 61,229 compare points, in the demapper, rest on
+20,000 random cycles.
+
+Every project check passed on ECO 3's layout in the same run: floorplan and
+scan (starting utilization 58.0%, 19,469 of 19,469 flops on 16 chains), SLVT
+9.9%, rules (394 trunk nets, 24,124 shapes below M6 at their pins, 0
+elsewhere, 22,778 pin-dense cells padded, reserved tracks and notch clear),
+clock (mean insertion 381.6, 283.6 and 227.3 ps, skew 54.2, 36.6 and 29.4 ps
+at SS, TT and FF), the four-state reset check (4,039 output checks), the scan
+shift of all 16 chains, the proof of the routed netlist against the patched
+RTL (EQUIVALENT, exit 0), and the views with their check (Liberty arcs within
+1.0 ps of routed timing at every corner). Before them, the corrected rule check
+failed on ECO 2's layout as it must (3 nets, 35 shapes below M6).
+
+Before and after, from the record run's sign-off of both configurations:
+
+=============================== ============================ ============================
+Figure                          ECO 2 (``ulrx_eco2``)        ECO 3 (``ulrx_eco3``)
+=============================== ============================ ============================
+Setup, func, SS / TT / FF       +10.8 / +103.3 / +141.4 ps   +10.8 / +104.0 / +141.5 ps
+Hold, func, SS / TT / FF        +25.8 / +16.8 / +9.7 ps      +25.7 / +16.8 / +9.7 ps
+Setup, shift, SS / TT / FF      +178.4 / +326.1 / +409.7 ps  +180.2 / +325.6 / +409.6 ps
+Port skew, worst corner         16.9 ps                      16.7 ps
+Clock skew, sign-off's figure   50.2 ps                      53.1 ps
+Static drop, VDD / VSS          1.458% / 1.304%              1.458% / 1.304%
+Power, TT                       184.1 mW                     184.1 mW
+Cells placed (fill left out)    128,059                      128,091
+Cells added, moved, removed     0, 0, 0                      32, 0, 0 (none resized)
+Nets routed again               1 (VDD)                      90
+Wire, vias                      991,922 um, 1,259,264        992,475 um, 1,259,763
+Router violations, DRC          0, 0                         0, 0
+Coverage, lines / branches      99.5% / 98.8%                99.4% / 98.7%
+Mutants, all / control          96.7% / 95.0%                96.7% / 90.0%
+=============================== ============================ ============================
 
 Proof of the routed netlist
 ---------------------------
@@ -447,15 +521,19 @@ clean build repeated the DEF of ECO 3 (fd934b6a...) at 4 threads::
 Not run or not met
 ------------------
 
-- Release 1.4's record and release runs signed the second attempt's layout;
-  they have not been made on the fourth attempt's, which passed the whole
-  sign-off in the working tree of commit d4cbf4d.
+- In the record run on the fourth attempt, the lock check of ``ulrx`` and
+  ``ulrx_eco1`` was not applicable (nothing to compare beside the clone); it
+  passed in separate ``--only lock`` runs of both in the same clone.
+- The release run on the fourth attempt's layout, in a second fresh clone of
+  the commit that adds the record run's rows, is not yet part of this record.
 - The rule check takes every trunk shape below M6 within 0.5 um of one of the
-  net's pins as pin access. A probe of the fourth attempt's layout (a script
-  outside the project, not a check of it) found 6,813 wire pieces below M6
-  within that reach of trunk pins, none longer than 0.65 um, and 19 of them, on
-  19 trunk nets, on M2 or M3 and at most 0.40 um long, that touch two pins of
-  their net (review finding H-01).
+  net's pins as pin access, and the plan's rule 1 states the exemption so: the
+  via stack into a pin, its pads and a piece that joins two such pins. A probe
+  of the fourth attempt's layout (a script outside the project, not a check of
+  it) found 6,813 wire pieces below M6 within that reach of trunk pins, none
+  longer than 0.65 um, and 19 of them, on 19 trunk nets, on M2 or M3 and at
+  most 0.40 um long, that touch two pins of their net (review finding H-01,
+  specified). The stack-based exemption that the review proposed was not built.
 - Two cells of ECO 2's layout, ``remap7752`` and ``u_channel_in._1484_``, drive
   no load after ECO 3 (nets ``u_channel_in._0165_`` and ``_0755_``), since the
   registers they fed now read the new gates (review finding H-05).
