@@ -62,12 +62,10 @@ Liberty arcs lie within 1.0 ps of routed timing at every corner, and the
 routed clock-to-output of ``apb_pslverr`` (rise) is release 1.2's at the
 typical and fast corners, 778.9 and 572.8 ps.
 
-The whole sign-off of ECO 3's layout passed in the working tree of commit
-d4cbf4d. Release 1.4's record and release runs from a clean checkout were made
-on an earlier ECO 3 layout, which routed the three clock nets again whole and
-missed the goal of at most 90 nets routed again with 95; they have not yet been
-made on the current one, so release 1.4 is not yet signed off from a clean
-checkout.
+Release 1.4 is signed off from a clean checkout: its record run (fresh clone
+of commit 469921a) and release run (fresh clone of commit cea19a4) gave SIGNOFF
+PASS for ECO 3's layout, and ``make eco3-check-views`` in the record run gave
+the figures above again.
 
 Release 1.3
 -----------

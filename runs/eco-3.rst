@@ -330,7 +330,7 @@ Router violations, DRC          0, 0                         0, 0
 =============================== ============================ ============================
 
 Release 1.4's first record and release runs (above) signed the second
-attempt's layout; the record run was made again on this one (below).
+attempt's layout; both were made again on this one (below).
 
 Release 1.4 on the fourth attempt: record run
 ---------------------------------------------
@@ -404,6 +404,35 @@ Router violations, DRC          0, 0                         0, 0
 Coverage, lines / branches      99.5% / 98.8%                99.4% / 98.7%
 Mutants, all / control          96.7% / 95.0%                96.7% / 90.0%
 =============================== ============================ ============================
+
+Release 1.4 on the fourth attempt: release run
+----------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` with HOME unset, in a second fresh clone
+(of commit cea19a4, which adds the record run's rows) with an empty build
+folder, 8 checks at a time::
+
+    SIGNOFF PASS ulrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ulrx_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ulrx_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 507 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS ulrx_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The run began at 19:58, ten minutes before the record run's project checks
+ended, and built the four layouts by 20:11 with the same DEF digests. The
+sign-offs ended at 20:53, 21:40, 22:27 and 23:19, and the project's checks
+on ECO 3's layout at 23:29; ``make signoff`` ended with exit 0. The lock
+check passed (2 of 2) and the record check passed (19 of 19) in each
+configuration. Every figure of the four reports equals the record run's, but
+the bench's wall time in simulation (``rtl_simulation_s``). Every project check on ECO 3's layout passed again with the record run's
+figures: the corrected rule check failed on ECO 2's layout as it must and
+passed on ECO 3's (0 trunk shapes below M6 away from their pins), SLVT 9.9%,
+clock (mean insertion 381.6 ps, skew 54.2, 36.6 and 29.4 ps), the four-state
+reset check (4,039 output checks), the scan shift of all 16 chains (19,469
+flops), the proof (EQUIVALENT, exit 0) and the views with their check.
 
 Proof of the routed netlist
 ---------------------------
@@ -523,9 +552,8 @@ Not run or not met
 
 - In the record run on the fourth attempt, the lock check of ``ulrx`` and
   ``ulrx_eco1`` was not applicable (nothing to compare beside the clone); it
-  passed in separate ``--only lock`` runs of both in the same clone.
-- The release run on the fourth attempt's layout, in a second fresh clone of
-  the commit that adds the record run's rows, is not yet part of this record.
+  passed in separate ``--only lock`` runs of both in the same clone and in the
+  release run.
 - The rule check takes every trunk shape below M6 within 0.5 um of one of the
   net's pins as pin access, and the plan's rule 1 states the exemption so: the
   via stack into a pin, its pads and a piece that joins two such pins. A probe

@@ -138,4 +138,6 @@ target from commit d4cbf4d, where the three low trunks keep their wire but for
 the pieces below M6 away from their pins and are joined again on M6 and M7 in a
 route of their own (37 pieces cut, 5 router violations, then 0), and the ECO
 route takes the 81 nets of the gates and the moved loads; the same timing,
-90 nets routed again by sign-off's count against eco3-1's 95.
+90 nets routed again by sign-off's count against eco3-1's 95. Eco3-2's layout is
+the one that release 1.4's record and release runs sign, rebuilt in each fresh
+clone to the same DEF (record "ECO 3").

@@ -17,9 +17,10 @@ unit, every memory outlined and named, I/O pins as ticks on their edges, fill
 left out. It differs from release 1.3's picture in 59 of its 410,400 pixels,
 where ECO 3's 32 gates stand in the channel input, since no start cell moves.
 
-**ECO 3's layout passes the whole sign-off (SIGNOFF PASS in a working-tree
-run of commit `d4cbf4d`), but release 1.4's record and release runs from a
-clean checkout have not yet been made on it.** Release 1.4 is ECO 3 on the
+**Release 1.4 is signed off: `make signoff SIGNOFF_ARGS=--release` in a fresh
+clone of commit `cea19a4` gave SIGNOFF PASS for `ulrx`, `ulrx_eco1`,
+`ulrx_eco2` and `ulrx_eco3`, and every project check on ECO 3's layout
+passed.** Release 1.4 is ECO 3 on the
 routed layout of release 1.3 (ECO 2), with the RTL of release 1.1 unchanged and
 the change carried by patches in `eco/` (plan section "ECO 3", record
 `runs/eco-3.rst`):
@@ -34,22 +35,24 @@ the change carried by patches in `eco/` (plan section "ECO 3", record
   such nets that had 27 um of wire on M2 to M5 lose those pieces and are joined
   again on M6 and M7, the rest of their wire kept.
 
-The whole sign-off of `ulrx_eco3` on that layout (`signoff run
-signoff/ulrx_eco3.toml -j 8`, working tree of commit `d4cbf4d`, 43 minutes) gave SIGNOFF PASS
-with 30 checks passed, among them the goal of at most 90 nets routed again (90)
-and the record check against release 1.4's rows (19 of 19). Every project check
-on ECO 3's layout passed in the same working tree. The new bench cases fail on
-ECO 1's RTL and pass on the patched copy, and the rule check with the corrected
-trunk class fails on release 1.3's layout and passes on ECO 3's.
+Release 1.4's record run (`make signoff SIGNOFF_ARGS=--record` with HOME
+unset, fresh clone of commit `469921a`) gave SIGNOFF PASS for all four
+configurations and wrote `ulrx_eco3`'s rows of `runs/signoff.csv` for this
+layout (commit `cea19a4`). The release run (`--release`, fresh clone of commit
+`cea19a4`) then passed all four with the record check, 30 checks in
+`ulrx_eco3` among them the goal of at most 90 nets routed again (90). Both
+runs built the four layouts from the clone with the DEF digests 913a050c
+(route-9), 878afdba (ECO 1), 17f2b866 (ECO 2) and fd934b6a (ECO 3). The new
+bench cases fail on ECO 1's RTL and pass on the patched copy, and the rule
+check with the corrected trunk class fails on release 1.3's layout and passes
+on ECO 3's.
 
-Release 1.4's record run (`make signoff SIGNOFF_ARGS=--record`, fresh clone of
-commit `afdec5d`) and release run (`--release`, fresh clone of commit
-`4f48c1a`) were made on the earlier ECO 3 layout (DEF a4d12876), whose stage
+Release 1.4's first record and release runs (fresh clones of commits `afdec5d`
+and `4f48c1a`) signed an earlier ECO 3 layout (DEF a4d12876), whose stage
 routed the three trunks again whole and moved 11 neighbouring wires, so that 95
-nets were routed again. Both gave SIGNOFF PASS for `ulrx`, `ulrx_eco1` and
-`ulrx_eco2`, and SIGNOFF OPEN and FAIL for `ulrx_eco3` on that goal alone. The
-tree at commit `9582651` still builds that layout. Both runs are to be made
-again on the current one (record `runs/eco-3.rst`).
+nets were routed again, and gave SIGNOFF OPEN and FAIL for `ulrx_eco3` on that
+goal alone; the tree at commit `9582651` still builds that layout (record
+`runs/eco-3.rst`).
 
 Release 1.2 (ECO 1: a write to CTRL is refused while SYMBOLS lies outside 1 to
 14, ten gates on route-9) and release 1.3 (ECO 2: a VDD M8 strap that takes the
@@ -61,13 +64,13 @@ the block's share (records `runs/eco-1.rst` and `runs/eco-2.rst`).
 
 ## Targets and results
 
-Figures come from the whole sign-off run of `ulrx_eco3` on ECO 3's layout
-(working tree of commit `d4cbf4d`, DEF fd934b6a) and the project's checks of that layout in the
-same working tree, unless the row names another run. Timing is sign-off's, on extracted parasitics with
+Figures come from release 1.4's release run (fresh clone of commit `cea19a4`,
+DEF fd934b6a): the sign-off of `ulrx_eco3` and the project's checks of ECO 3's
+layout in the same run, unless the row names another run. Timing is sign-off's, on extracted parasitics with
 5% OCV, 10% on the typical-only SRAM views (so memory paths are estimates) and
 the specification's uncertainty.
 
-| Target | Specification | Result (ECO 3 layout, commit `d4cbf4d`) | Measured by |
+| Target | Specification | Result (ECO 3 layout, release run of commit `cea19a4`) | Measured by |
 |---|---|---|---|
 | Setup, func | 714 ps at SS | +10.8 ps SS, +104.0 TT, +141.5 FF; TNS 0 | sign-off `slack` |
 | Hold, func | 8 ps uncertainty, and +5 ps margin for the chip's flat timing | +25.7 ps SS, +16.8 TT, +9.7 FF | sign-off `slack` |
@@ -99,8 +102,7 @@ the specification's uncertainty.
 | ECO targets | 32 cells added, none moved, removed or resized, at most 90 nets routed again; frozen table | 32 added, 0 moved, removed or resized; 90 nets routed again (81 of the patch, 3 mended trunks, 6 neighbours); frozen 6 of 6 | sign-off `frozen`, `goals` |
 | Cells | about 85,000 planned; the size bar is the lock's | 105,851 in the patched synthesis, which serves the patch search and the proof; the layout keeps route-9's netlist with ECO 1's 10 and ECO 3's 32 gates | sign-off `size` |
 
-The four configurations, route-9, ECO 1 and ECO 2 from release 1.4's record run
-(commit `afdec5d`) and ECO 3 from the sign-off run of commit `d4cbf4d`:
+The four configurations, from release 1.4's release run (commit `cea19a4`):
 
 | Figure | Route-9 (`ulrx`) | ECO 1 (`ulrx_eco1`) | ECO 2 (`ulrx_eco2`) | ECO 3 (`ulrx_eco3`) |
 |---|---|---|---|---|
@@ -151,11 +153,7 @@ that each have one such joining piece, on M2 or M3 and at most 0.40 um long
 
 Open:
 
-- Release 1.4 is not yet signed off from a clean checkout: its record and
-  release runs were made on the earlier ECO 3 layout, which missed the goal on
-  nets routed again (95), and are to be made again on the current layout, whose
-  sign-off in the working tree of commit `d4cbf4d` passed. `signoff/pending`
-  is empty. Releases 1.2 and 1.3 miss the trunk rule with the corrected class
+- `signoff/pending` is empty. Releases 1.2 and 1.3 miss the trunk rule with the corrected class
   (3 nets, 27.2 um below M6), and release 1.2 drops 2.62% on VDD, over the
   block's share of 2.0%.
 - Two cells of ECO 2's layout, `remap7752` and `u_channel_in._1484_`, drive no
@@ -198,14 +196,14 @@ Open:
 - Core skew at SS is 54.2 ps on ECO 3's layout, within 60 ps (51.0 ps on
   release 1.3's layout).
 - Sign-off's `rtl` check, which compares the RTL with its synthesis, notes that
-  it is not a full proof: in release 1.4's record run, 300 of 61,229 compare
+  it is not a full proof: in release 1.4's release run, 300 of 61,229 compare
   points of `ulrx_eco3` (310 of `ulrx`, 312 of `ulrx_eco1` and `ulrx_eco2`), in
   the demapper, rest on 20,000 random cycles. The check passes; the full proof
   of the routed ECO netlist against the patched RTL is `make eco3-equivalence`
   (`make eco-equivalence`, `make eco2-equivalence` for the earlier ECOs), which
   passed in the same run for ECO 3.
-- The memory peak of the record run was not logged (about 33 GB in release
-  1.2's record run).
+- The memory peak of release 1.4's record and release runs was not logged
+  (about 33 GB in release 1.2's record run).
 
 ## Building and testing
 
@@ -246,7 +244,9 @@ Run through `.ci/run` with HOME unset in a clean clone of commit `6b0c273`
 with an empty build folder, it passed all 26 steps in 91 minutes (71 of them in
 ECO 3's tests). The clean build repeated the DEF digests of route-9, ECO 1,
 ECO 2 and ECO 3 (913a050c..., 878afdba..., 17f2b866... and fd934b6a...), ECO 3's
-at 4 threads, and the commits after `6b0c273` change only documents.
+at 4 threads. The commits after `6b0c273` change only documents and
+`ulrx_eco3`'s rows of `runs/signoff.csv`, which only sign-off's `record` check
+reads, and CI does not run that check.
 
 `make signoff` builds the frozen layout and those of ECO 1, ECO 2 and ECO 3
 from a clean checkout to GDS, runs the whole sign-off command on `ulrx`,
@@ -254,10 +254,11 @@ from a clean checkout to GDS, runs the whole sign-off command on `ulrx`,
 passes options such as `--record`, `SIGNOFF_JOBS` the checks at a time, 8 by
 default), and then every project check on ECO 3's layout: floorplan and scan,
 rules, clock, reset, scan shift, equivalence, and the views with their check. It
-fails if any of them fails. The record run of release 1.4 took 2 hours 42
-minutes from the clone to the last check: 10 minutes to build the four
-layouts, 34 to 35 minutes for each configuration and 15 for the project's
-checks, so each whole run is started at the start of a session.
+fails if any of them fails. Release 1.4's record run took 3 hours 5 minutes
+from the clone to the last check: 11 minutes to build the four layouts, 37 to
+45 minutes for each configuration and 11 for the project's checks; the release
+run took 3 hours 31 minutes (42 to 52 minutes for each configuration). Each
+whole run is started at the start of a session.
 
 `make eco-views` writes the hand-off views of release 1.2, those of the ECO's
 layout, into `build/eco1/views`: the GDS merged with the macros, the netlist
